@@ -123,10 +123,8 @@ $(STAMPS)/final.done: $(STAMPS)/route.done
 	touch $@
 
 # Repair on the routed block with extracted parasitics, then the final report
-# and GDS again. The stage is not part of the sign-off chain yet. In run full-3
-# it closed setup, hold, slew and capacitance, but its database was written
-# after an extraction that strips the router's minimum-area patches, and failed
-# the routing check. The order is corrected and not yet signed off.
+# and GDS again. The database is written before the stage's own report
+# extraction, which strips the router's minimum-area patches.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/final.done
 	cp $(RESULTS)/6_1_fill_routed.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_1_fill_routed.sdc $(RESULTS)/6_1_fill.sdc
@@ -146,20 +144,27 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/final.done
 # -----------------------------------------------------------------------------
 
 # Each corner's timing model is written in a session of its own, since with
-# several corners loaded the fast model takes the slow clock-to-output.
+# several corners loaded the fast model takes the slow clock-to-output. The
+# models are timed in func mode and without driving cells, because the clock
+# port's driver would otherwise be counted into every arc and make hold at the
+# next level look better than it is.
 VIEWS := build/views
 
-views: $(STAMPS)/final.done
+views: $(STAMPS)/eco.done
 	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.odb  $(RESULTS)/6_views.odb
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
+	grep -v "^set_driving_cell" flow/csd_decoder.sdc > $(RESULTS)/6_views.sdc
 	for corner in slow typ fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner; \
+	  SIGNOFF_MODE=func $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views; \
 	  cp $(RESULTS)/csd_decoder_$$corner.lib $(VIEWS)/csd_decoder_$$corner.lib; \
 	done
 	cp $(RESULTS)/csd_decoder.lef $(VIEWS)/csd_decoder.lef
 	cp $(RESULTS)/6_final.gds     $(VIEWS)/csd_decoder.gds
 	cp $(RESULTS)/6_final.v       $(VIEWS)/csd_decoder.v
 	cp $(RESULTS)/6_final.spef    $(VIEWS)/csd_decoder.spef
-	cp $(RESULTS)/6_final.sdc     $(VIEWS)/csd_decoder.sdc
+	cp flow/csd_decoder.sdc       $(VIEWS)/csd_decoder.sdc
+	FINAL_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/write_pins.tcl
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -168,7 +173,7 @@ views: $(STAMPS)/final.done
 # Every check runs before the target fails, and the current density script
 # reads the ir output of the sign-off run before it. The run records its main
 # figures in runs/signoff.csv, which is committed with the run's record.
-signoff: $(STAMPS)/final.done
+signoff: $(STAMPS)/eco.done
 	status=0; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k script_checks || status=1; \

@@ -1,0 +1,216 @@
+==================================================
+csd_decoder Integration Notes
+==================================================
+
+1. Block
+--------
+
+``csd_decoder`` is a flat hard block in IHP SG13G2 with eleven two-port SRAMs.
+It runs on ``clk`` at 122.88 MHz and on the register ring's ``ring_clk`` at
+30 MHz. Every signal pin and supply tap lies on the die boundary. The abstract
+blocks the whole outline on Metal1 to TopMetal2, so the chip routes no wire
+across the block and its supply straps end on the taps.
+
+The block is routed (run full-3) and in sign-off, and it is not signed off.
+The repair stage on the routed block (``make eco``) moves no pin and no tap.
+
+2. Hand-off Views
+-----------------
+
+``make views`` writes the views below to ``build/views`` from the repaired
+database, which it builds first when it is out of date.
+
+=========================  ====================================================
+File                       Content
+=========================  ====================================================
+csd_decoder.gds            layout with the SRAMs
+csd_decoder.lef            abstract with pins, taps and obstructions
+csd_decoder.v              final netlist with scan chains and clock tree
+csd_decoder.spef           parasitics of the final netlist
+csd_decoder.sdc            constraints of every mode, as committed
+csd_decoder_slow.lib       timing model at 1.08 V, 125 C
+csd_decoder_typ.lib        timing model at 1.20 V, 25 C
+csd_decoder_fast.lib       timing model at 1.32 V, -40 C
+csd_decoder_pins.csv       signal pins in order around the outline
+csd_decoder_taps.csv       supply pin shapes
+=========================  ====================================================
+
+Each Liberty model is written in an OpenROAD session of its own, because with
+several corners loaded the fast model took the slow clock-to-output. The
+models are timed in ``func`` mode and without the SDC's driving cells, so the
+chip's own drivers are not counted twice. They carry the clock trees as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. They are timed on the flow's extraction, which
+sign-off scales by 1.12 at the slow corner and 0.88 at the fast one, so the
+slow model is slightly optimistic for setup and the fast one for hold.
+
+3. Outline
+----------
+
+The outline is a 2,440 x 1,830 um rectangle in R0 orientation, with its origin
+at the southwest corner. Every coordinate below is in um from that corner. The
+core runs from (20.16, 22.68) to (2,419.68, 1,806.84), and utilization with
+the SRAMs is 53%. The specification derives the outline in section 7.
+
+4. Signal Pins
+--------------
+
+The 102 signal pins are 0.3 um wide and reach 1 um into the block. The table
+gives them by edge. Bus bits run in index order, from south to north on the
+west and east edges and from west to east on the north edge.
+
+======  ============================  ======  ====  ==========================  =====
+Edge    Ports                         Layer   Pins  Span                        Pitch
+======  ============================  ======  ====  ==========================  =====
+West    ``clk``, ``rst_n``            Metal3  2     y 24.36 to 28.56            4.20
+West    ``smp_*``                     Metal3  26    y 45.36 to 150.36           4.20
+North   ``ring_*``                    Metal4  20    x 2,216.16 to 2,289.12      3.84
+North   ``test_mode``, ``scan_*``     Metal4  18    x 2,292.96 to 2,358.24      3.84
+East    ``dec_*``                     Metal3  36    y 395.64 to 542.64          4.20
+South   none                                  0
+======  ============================  ======  ====  ==========================  =====
+
+The samples lie in the southern third of the west edge, and the decoded stream
+is centred on the southern channel (C_S, y = 159.65 to 782.46). The ring and
+scan pins end 81.76 um from the northeast corner.
+
+The full list is ``build/views/csd_decoder_pins.csv``, with the columns index,
+name, direction, edge, layer, x_um, y_um (centre of the shape), width_um and
+height_um. The index starts at 1 at the southwest corner and runs clockwise
+around the outline. ``flow/write_pins.tcl`` writes both CSV files from the
+final database, and stops with an error, writing neither, when a pin has no
+shape or a shape does not lie on an edge of the die.
+
+5. Power
+--------
+
+Each rail (``VDD``, ``VSS``) has five taps on TopMetal2, which are its only
+pins. The chip must connect a TopMetal2 strap to every one of them. Each south
+tap is a 10 um pad over the end of a TopMetal1 stripe, and each west tap is
+the end of a 5 um TopMetal2 stripe. The table gives the shapes in the order of
+``build/views/csd_decoder_taps.csv``.
+
+====  =====  ==========  ==========  ==========  ==========  ========================
+Net   Edge   x min       y min       x max       y max       Placed near
+====  =====  ==========  ==========  ==========  ==========  ========================
+VSS   west   0.00        1,380.18    20.16       1,385.18    northern channel (C_N)
+VDD   west   0.00        1,405.18    20.16       1,410.18    C_N
+VSS   west   0.00        1,430.18    20.16       1,435.18    C_N
+VDD   west   0.00        1,455.18    20.16       1,460.18    C_N
+VDD   south  2,050.16    0.00        2,060.16    10.00       5W/6 (2,033.33)
+VSS   south  2,025.16    0.00        2,035.16    10.00       5W/6
+VSS   south  1,225.16    0.00        1,235.16    10.00       W/2 (1,220.00)
+VDD   south  1,200.16    0.00        1,210.16    10.00       W/2
+VSS   south  425.16      0.00        435.16      10.00       W/6 (406.67)
+VDD   south  400.16      0.00        410.16      10.00       W/6
+====  =====  ==========  ==========  ==========  ==========  ========================
+
+C_N runs from y = 1,244.15 to 1,583.82. Inside the block the taps feed
+TopMetal2 horizontal and TopMetal1 vertical stripes over the whole core,
+Metal5 stripes over the SRAM rows, and the Metal1 rails.
+
+The specification (section 9) gives this level the whole static drop budget of
+2% per rail at 1.25 times the peak power, measured from the taps at the
+nominal 1.2 V. Drop on the chip's grid up to the taps is not part of it and
+adds to the block's own. The peak power, in the workload's overlap window, is
+157.8 mW, which is about 131 mA per rail at 1.2 V and 164 mA at 1.25 times.
+At that margin the block drops 1.71% on ``VDD`` and 1.60% on ``VSS``, and its
+worst supply via array (TopVia1, beside a south tap) carries 62.3% of the DC
+current limit.
+
+6. Clocks
+---------
+
+``clk`` enters on the west edge at the southwest corner, next to ``rst_n``.
+``ring_clk`` enters on the north edge and is asynchronous to ``clk``. The
+block's own trees delay the clocks by the latencies below, which
+``scripts/clock_report.tcl`` measured over every sink (SRAM clock pins
+included) with the extracted parasitics and the SDC derates.
+
+==========  ======  ========  ========  ========  ========
+Clock       Corner  Min ns    Mean ns   Max ns    Skew ns
+==========  ======  ========  ========  ========  ========
+clk         slow    1.820     2.089     2.157     0.338
+clk         fast    0.836     0.993     1.057     0.221
+ring_clk    slow    0.583     0.597     0.609     0.026
+ring_clk    fast    0.252     0.264     0.273     0.021
+==========  ======  ========  ========  ========  ========
+
+The port budgets count from the mean arrival at the block's registers, not
+from the clock pin. The chip's tree must therefore reach the block's clock pin
+earlier than the registers on the other side of its ports, by about the mean
+latency. Any difference shifts the window of every port on that clock by the
+same amount.
+
+7. Port Timing
+--------------
+
+The budget of each port in ``func`` is given in the interface specification,
+section 1. The committed constraints (``flow/csd_decoder.sdc``) hold both
+modes, and sign-off selects one with ``SIGNOFF_MODE``. They add the items
+below.
+
+============================  ================================  ================
+Item                          ``func``                          ``scan``
+============================  ================================  ================
+Periods                       8.138 ns, 33.333 ns               40 ns on both
+Setup uncertainty             0.245 ns, 1.0 ns                  1.2 ns
+Hold uncertainty              0.05 ns                           0.05 ns
+``test_mode``, ``scan_en``    case analysis 0                   case analysis 1
+``scan_in``, ``scan_out``     4.0 ns                            12 ns
+Other signal ports            interface specification           12 ns
+Minimum delay, every port     0.0 ns                            0.0 ns
+Input drive                   ``sg13g2_buf_4``                  ``sg13g2_buf_4``
+Output load                   20 fF                             20 fF
+``rst_n``, ``ring_rst_n``     8.0 ns maximum, no hold check     as ``func``
+============================  ================================  ================
+
+Chain 7's scan ports count from ``ring_clk`` and the others from ``clk``.
+Each budget refers to the register clock pin nearest the mean arrival. The
+sign-off command's clock-arrival script (``/opt/signoff/sdc.tcl``) finds that
+pin, so a session that reads the SDC must have the script too. Without
+``SIGNOFF_MODE`` the SDC gives the flow's own mode, which keeps the ``func``
+clocks, leaves ``test_mode`` and ``scan_en`` free for hold repair, and removes
+setup checks from them.
+
+8. Resets
+---------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
+Both are active low, act at once when asserted, and are released through a
+two-stage synchronizer on their own clock. The chip may therefore assert and
+release them at any time relative to the clocks. The outcome of a reset of one
+domain alone, and the first cycle that takes a transfer, are given in the
+interface specification, section 2. In ``test_mode`` the synchronizers are
+bypassed, so both resets must stay high during shift and capture, as they do
+in the scan simulation.
+
+9. Scan
+-------
+
+The block has eight scan chains. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]`` in the order of the final netlist. The table gives the chains
+of run full-3, which ``scripts/scan_shift`` shifted and captured.
+
+========  ==========  ============
+Chain     Clock       Flip-flops
+========  ==========  ============
+0 to 6    clk         839 each
+7         ring_clk    129
+========  ==========  ============
+
+Shift runs both clocks at 25 MHz with ``test_mode`` and ``scan_en`` high, so
+the tester must drive ``ring_clk`` as well as ``clk``. No chain mixes clocks.
+In ``test_mode`` the SRAMs are disabled and their output registers load a
+value formed from the wrapper inputs, so capture loads no unknown value.
+
+10. Sources of the Figures
+--------------------------
+
+Every figure in these notes is from run full-3, on the routed block before
+the repair stage. The power comes from the sign-off power check, and the drop
+and current density at 1.25 times from ``scripts/current_density.py``, which
+scales the sign-off ir results. The CSV files were compared with the LEF
+abstract of the same run and hold the same 102 signal pins and 10 tap shapes.
+The views have not been read into a chip-level floorplan or timer. Of the
+Liberty models only the clock-tree arcs and the clock-to-output of
+``dec_valid`` (1.22 ns fast, 2.59 ns slow) were read.
