@@ -7,7 +7,7 @@ SCRIPTS_OUT     ?= build/scripts
 SCRIPTS_THREADS ?= 4
 
 .PHONY: script_checks four_state four_state_synth four_state_final \
-        clock_report clock_report_cts current_density scan_shift
+        clock_report clock_report_cts current_density scan_shift prove_bridge
 
 script_checks: four_state four_state_synth four_state_final clock_report current_density scan_shift
 
@@ -69,3 +69,11 @@ SCAN_FINAL_DB ?= $(SCRIPTS_RESULTS)/6_final.odb
 scan_shift:
 	scripts/scan_shift/scan_shift.py --order-db $(SCAN_ORDER_DB) --db $(SCAN_FINAL_DB) \
 	  --out $(SCRIPTS_OUT)/scan_shift
+
+# -----------------------------------------------------------------------------
+# Bridge write-data proof
+# -----------------------------------------------------------------------------
+
+# Proves the surviving bridge mutant invisible at the ring and register ports.
+prove_bridge:
+	scripts/proofs/prove.py
