@@ -11,8 +11,8 @@ It runs on ``clk`` at 122.88 MHz and on the register ring's ``ring_clk`` at
 blocks the whole outline on Metal1 to TopMetal2, so the chip routes no wire
 across the block and its supply straps end on the taps.
 
-The block is routed (run full-3) and in sign-off, and it is not signed off.
-The repair stage on the routed block (``make eco``) moves no pin and no tap.
+The block signs off (``SIGNOFF PASS``) as routed in run full-3 and repaired
+by the repair stage (``make eco``), which moves no pin and no tap.
 
 2. Hand-off Views
 -----------------
@@ -129,11 +129,15 @@ included) with the extracted parasitics and the SDC derates.
 ==========  ======  ========  ========  ========  ========
 Clock       Corner  Min ns    Mean ns   Max ns    Skew ns
 ==========  ======  ========  ========  ========  ========
-clk         slow    1.820     2.089     2.157     0.338
-clk         fast    0.836     0.993     1.057     0.221
-ring_clk    slow    0.583     0.597     0.609     0.026
-ring_clk    fast    0.252     0.264     0.273     0.021
+clk         slow    1.816     2.093     2.166     0.350
+clk         fast    0.845     0.997     1.061     0.216
+ring_clk    slow    0.583     0.596     0.609     0.025
+ring_clk    fast    0.251     0.264     0.273     0.021
 ==========  ======  ========  ========  ========  ========
+
+The Liberty models' clock-tree arcs of ``clk`` (1.66 to 1.98 ns at the slow
+corner) are shorter than these latencies, by about the 5% late derate and the
+delay of the SDC's driving cell, which the models leave out.
 
 The port budgets count from the mean arrival at the block's registers, not
 from the clock pin. The chip's tree must therefore reach the block's clock pin
@@ -206,11 +210,13 @@ value formed from the wrapper inputs, so capture loads no unknown value.
 10. Sources of the Figures
 --------------------------
 
-Every figure in these notes is from run full-3, on the routed block before
-the repair stage. The power comes from the sign-off power check, and the drop
-and current density at 1.25 times from ``scripts/current_density.py``, which
-scales the sign-off ir results. The CSV files were compared with the LEF
-abstract of the same run and hold the same 102 signal pins and 10 tap shapes.
-The views have not been read into a chip-level floorplan or timer. Of the
-Liberty models only the clock-tree arcs and the clock-to-output of
-``dec_valid`` (1.22 ns fast, 2.59 ns slow) were read.
+Every figure in these notes is from run full-3 after the repair stage, which
+is the block that signed off. The power comes from the sign-off power check,
+and the drop and current density at 1.25 times from
+``scripts/current_density.py``, which scales the sign-off ir results. The
+views of that block were written with ``make views``. Its CSV files hold 102
+signal pins and 10 tap shapes, and its LEF abstract 104 pins, the signal pins
+and the two supplies. The views have not been read into a chip-level
+floorplan or timer. Of the Liberty models only the clock-tree arcs of ``clk``
+(1.66 to 1.98 ns slow) and the clock-to-output of ``dec_valid`` at the
+smallest load (2.53 ns slow, 1.20 ns fast) were read.

@@ -106,22 +106,24 @@ the die 2,440 x 1,830 um, at 53% utilization with the SRAMs.
 4. Scripts
 ----------
 
-The project's scripts gave the results below on this run.
+The project's scripts ran after sign-off in ``make signoff``, on the repaired
+block, and gave the results below. Before repair they had given the same
+verdicts (clock insertion 2.157 and 1.057 ns, skew 0.338 and 0.221 ns).
 
 ==================  =========  ======================================================
 Script              Result     Figure
 ==================  =========  ======================================================
-current_density     PASS       worst TopVia1 array 62.3% of the DC limit (was 88.2%),
-                               Metal5 45.3%; drop 1.71% VDD, 1.60% VSS at 1.25 times
+current_density     PASS       worst TopVia1 array 62.3% of the DC limit (was 88.2%
+                               in full-2), Metal5 45.3%; drop 1.71% VDD, 1.60% VSS
+                               at 1.25 times
 scan_shift          PASS       8 chains, 6,002 flops, capture loaded 2,966 flops off
                                the shift path, no unknown value
-clock_report        PASS       2.157 ns insertion, 0.338 ns skew slow; 1.057 and
-                               0.221 ns fast
+clock_report        PASS       2.166 ns insertion, 0.350 ns skew slow; 1.061 and
+                               0.216 ns fast
 four_state          PASS       RTL, synthesized and final netlist
 check_floorplan     PASS       outline, macros, keep-outs, pins and chain ends
 ==================  =========  ======================================================
 
-These scripts ran on the block before repair, which is the one signed off.
 The scan script was seen to fail on run full-2's layout with faults planted
 in a scratch copy of the netlist::
 
@@ -130,23 +132,25 @@ in a scratch copy of the netlist::
     --bypass-test-value u_ldpc.u_posterior_2:5
                              SCAN SHIFT FAIL: chain 0 has 1 unknown flip-flops after capture, 1 unload mismatches, 1 unknown outputs in the unload
 
-Of the 720 hold buffers, 125 drive an SRAM input directly (R10), counted on
-the routed database.
+Of the 720 hold buffers before repair, 125 drive an SRAM input directly (R10),
+counted on the routed database. The maps that ``current_density`` drew are
+``runs/ir_VDD.png``, ``runs/ir_VSS.png``, ``runs/density_VDD.png`` and
+``runs/density_VSS.png``.
 
 5. Sign-off
 -----------
 
-The sign-off command ran on the routed block before repair
+The sign-off command ran first on the routed block before repair
 (``signoff run signoff/csd_decoder.toml -j 6 --record``). Its verdict::
 
     SIGNOFF OPEN csd_decoder (not signed off): 27 passed; open: slack, electrical
 
 DRC, LVS, equivalence, gate-level simulation, crossings, routing, antennas,
 power, IR drop, the clock checks and the bench passed. Slack (-0.749 ns setup,
-+0.048 ns hold) and electrical (10 slew and 2 capacitance pins) stand in
-``signoff/pending``. The run's figures are recorded in ``runs/signoff.csv``.
++0.048 ns hold) and electrical (10 slew and 2 capacitance pins) were entered
+in ``signoff/pending``.
 
-The same command on the repaired block passed slack and electrical, and
+The same command on the first repaired block passed slack and electrical, and
 failed routing::
 
     fail rules/Min_Area/Metal2: 16424
@@ -158,33 +162,61 @@ The router had reported no violation at the end of the repair's route. The
 router's own checker on the repaired database found 756 markers in a
 240 x 40 um window beside spectrum 0 (shorts against the macro's pins,
 minimum area and spacing), and none in the same window before repair, so the
-fault lies in the repair's routing session and not in the check. The DEF of
+fault lay in the repair's routing session and not in the check. The DEF of
 the block before repair holds 90,324 patch rectangles, with which the router
-meets the minimum area at stacked vias, and the DEF after repair holds 112,
-which matches the minimum-area markers. That sign-off run was stopped before
-DRC, and the repair stage was taken out of the sign-off chain.
+meets the minimum area at stacked vias, and the DEF after repair held 112,
+which matches the minimum-area markers.
 
-The cause was found afterwards. The repair's routing session wrote its
-database after extracting it for the report, and ``extract_parasitics``
-strips the patches from the wires: on the same routed database the patch
-count fell from 90,268 to 112 across one extraction. The same repaired
-database routed by the flow's own detailed-route step, without an extraction,
-kept 90,268 patches and showed no marker in the window above. The routing
-session now writes the database before its report. The corrected stage was
-run again on full-3 in a scratch folder, with the same repair (13 cells new or
-changed, +0.065 ns setup and +0.054 ns hold in its own report), and the
-sign-off command on that result had passed slack, electrical, routing,
-antenna, crossings, equivalence, gate-level simulation, power, the grid, the
-clock and constraint checks and the bench when this record was written. DRC,
-LVS and the rest had not reported, so the stage is still out of the sign-off
-chain.
+The cause was that the repair's routing session wrote its database after
+extracting it for the report, and ``extract_parasitics`` strips the patches
+from the wires: on the same routed database the patch count fell from 90,268
+to 112 across one extraction. The routing session now writes the database
+before its report (commit 7a8a83c). The corrected stage repaired full-3 with
+13 cells new or changed, and its result was taken into ``build/`` as
+``make eco`` leaves it.
+
+A full run on that block failed only on the two pending rows, which no longer
+matched a failure::
+
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row csd_decoder:electrical: remove the row
+    FAIL  slack        39 of 40 items passed
+            fail pending/*: nothing fails under the pending row csd_decoder:slack: remove the row
+
+It was stopped during DRC, the rows were removed, and ``make signoff
+NUM_CORES=8`` ran the whole sign-off and the scripts again on commit 3d62eeb.
+Its verdict and main lines::
+
+    PASS  slack        39 of 39 items passed, 241 s
+    PASS  electrical   19 of 19 items passed, 232 s
+    PASS  lvs          11 of 11 items passed, 1235 s
+    PASS  drc          3 of 3 items passed, 4242 s
+    SIGNOFF PASS csd_decoder: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The table gives the worst slack of each mode and corner in that run. Setup
+includes recovery and output paths, and hold includes removal.
+
+======  ===============  ==========  ==========
+Mode    Corner           Setup ns    Hold ns
+======  ===============  ==========  ==========
+func    slow 1.08 V      +0.126      +0.200
+func    typ 1.20 V       +1.568      +0.137
+func    fast 1.32 V      +2.275      +0.054
+scan    slow 1.08 V      +1.763      +0.392
+scan    typ 1.20 V       +4.304      +0.228
+scan    fast 1.32 V      +5.748      +0.115
+======  ===============  ==========  ==========
+
+The worst setup path runs from ``u_frontend.u_transform.u_sincos.phase_q[0]``
+to the multiplier's sine code, and the worst hold path into an SRAM data
+input (``u_frontend.u_spectrum_1``, ``B_DIN[17]``). The worst capacitance is
+297.3 fF against 300 fF, and the worst slew 0.417 ns against 0.595 ns, on an
+SRAM enable. The run's figures are recorded in ``runs/signoff.csv``.
 
 6. Not Checked
 --------------
 
 The density rules of the DRC deck were not run, and no metal fill was added.
-The hand-off views of the block before repair were written with ``make
-views`` (GDS, LEF abstract with 104 pins, netlist, SPEF, SDC and one Liberty
-model per corner, each from a session of its own), and only their pin count
-and the clock-to-output of ``dec_valid`` (1.22 ns fast, 2.59 ns slow) were
-read.
+The hand-off views of the repaired block were written with ``make views``, and
+only their pin and tap counts, the clock-tree arcs and the clock-to-output of
+``dec_valid`` were read (doc/integration.rst).

@@ -35,9 +35,9 @@ kit's DRC deck is part of the sign-off run, whose results stand in
 ``signoff/pending``. Sign-off reads full-1's setup slack as -0.874 ns, since
 its slow corner takes the extracted capacitance 1.12 times, and full-2's as
 -0.673 ns. From full-3 on, the repair stage reads the extraction with the
-same scaling, and gave +0.065 ns setup and +0.054 ns hold on that basis,
-but its routing was not clean (full_run3.rst). Sign-off read full-3 before
-repair as -0.749 ns.
+same scaling, and gave +0.065 ns setup and +0.054 ns hold on that basis.
+Sign-off read full-3 before repair as -0.749 ns setup, and after repair as
++0.126 ns setup and +0.054 ns hold with SIGNOFF PASS (full_run3.rst).
 
 2. Cell Count
 -------------
@@ -58,6 +58,7 @@ routed, full-2                      49,639       678 hold buffers, 1,509 clock t
                                                  cells
 routed, full-3                      50,739       1,160 long-wire buffers, 720 hold
                                                  buffers
+routed, full-3 after repair         50,747       signed off
 ==================================  ===========  ====================================
 
 The specification's estimate was about 31,000 placed cells at 16 lanes. The
