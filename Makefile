@@ -6,7 +6,9 @@ SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 
 DESIGN_JSON ?= design.json
-NUM_CORES   ?= 4
+# The recorded runs used 8 threads. Placement, routing and repair repeat
+# exactly at a fixed thread count.
+NUM_CORES   ?= 8
 SIGNOFF     ?= signoff/csd_decoder.toml
 
 BUILD   := build/flow

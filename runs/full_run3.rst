@@ -173,7 +173,8 @@ from the wires: on the same routed database the patch count fell from 90,268
 to 112 across one extraction. The routing session now writes the database
 before its report (commit 7a8a83c). The corrected stage repaired full-3 with
 13 cells new or changed, and its result was taken into ``build/`` as
-``make eco`` leaves it.
+``make eco`` leaves it. A second run of the stage on the same routed
+database, also at 8 threads, wrote a byte-identical repaired database.
 
 A full run on that block failed only on the two pending rows, which no longer
 matched a failure::
