@@ -49,7 +49,7 @@ measured it. "full-3 eco" is run full-3 after the repair stage.
 | Supply current density at 1.25 x peak | < 70% of DC limit | 62.3% worst (a TopVia1 array beside a south tap) | full-3 eco, `scripts/current_density.py` |
 | Placed cells | about 31,000 (ceiling 62,000) | 50,747 routed (50,739 before the repair stage, with 1,160 long-wire and 720 hold buffers) | full-3 eco |
 | Scan chains | 8, shift and capture clean | 8 chains, 6,002 flops, no unknown value after capture | full-3 eco, `scripts/scan_shift` |
-| Testbench, coverage, mutants | all pass | pass: 12 runs, 99.3% lines, 98.3% branches, 29 of 30 and 19 of 20 mutants | full-3 eco sign-off, CI of 3d62eeb |
+| Testbench, coverage, mutants | all pass | pass: 12 runs, 99.3% lines, 98.3% branches, 29 of 30 and 19 of 20 mutants | full-3 eco sign-off, CI of 81c7108 |
 | LVS, DRC | clean | both pass | full-3 eco, sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | full-3 eco |
 
@@ -107,8 +107,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/csd_decoder.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan and scan target check, and
-`signoff run --early` on the placed database. A clean clone of 3d62eeb passed
-it in 18 minutes at 4 threads. Other targets: `make synth`, `make floorplan`,
+`signoff run --early` on the placed database. A clean clone of 81c7108 passed
+it in 17 minutes at the default 8 threads. Other targets: `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make final`, `make eco`, `make views`
 and `make signoff`, which rebuilds the block to GDS through the repair stage,
 runs the full sign-off in both modes with `--record`, and then the project's
