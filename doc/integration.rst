@@ -106,7 +106,7 @@ VDD   south  400.16      0.00        410.16      10.00       W/6
 
 C_N runs from y = 1,244.15 to 1,583.82. Inside the block the taps feed
 TopMetal2 horizontal and TopMetal1 vertical stripes over the whole core,
-Metal5 stripes over the SRAM rows, and the Metal1 rails.
+Metal5 stripes over the SRAMs, and the Metal1 rails.
 
 The specification (section 9) gives this level the whole static drop budget of
 2% per rail at 1.25 times the peak power, measured from the taps at the
@@ -116,6 +116,11 @@ adds to the block's own. The peak power, in the workload's overlap window, is
 At that margin the block drops 1.71% on ``VDD`` and 1.60% on ``VSS``, and its
 worst supply via array (TopVia1, beside a south tap) carries 62.3% of the DC
 current limit.
+
+The block holds no fill. Its GDS fails the kit's density rules on every
+layer from Activ to TopMetal2 (for example Metal2 at 17.1% against a 35%
+minimum), so Activ, metal and top-metal fill must be added over the block
+before tape-out, and the sign-off DRC run again on the filled layout.
 
 6. Clocks
 ---------

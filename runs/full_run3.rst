@@ -217,7 +217,19 @@ SRAM enable. The run's figures are recorded in ``runs/signoff.csv``.
 6. Not Checked
 --------------
 
-The density rules of the DRC deck were not run, and no metal fill was added.
+No fill was added. The sign-off DRC does not run the kit's density rules,
+so they were run once on the signed-off GDS with the kit's own script
+(``run_drc.py --density_only``, 25 minutes on 6 threads). They fail, as
+expected without fill::
+
+    Activ      Density % = 32.39%  [Min = 35.00%,  Max = 55.00%]
+    Metal1     Density % = 24.57%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 17.05%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 17.26%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 19.03%  [Min = 25.00%,  Max = 70.00%]
+    Violated rules are : {'M5.j', 'AFil.g', 'TM1.c', 'M2Fil.h', 'M4.j', 'M1.j', 'M5Fil.h', 'M2.j', 'M3Fil.h', 'TM2.c', 'M3.j', 'M1Fil.h', 'M4Fil.h'}
+
+Metal3 and Metal4 read 20.68% and 18.05%, and TopMetal2 18.75%.
 The hand-off views of the repaired block were written with ``make views``, and
 only their pin and tap counts, the clock-tree arcs and the clock-to-output of
 ``dec_valid`` were read (doc/integration.rst).

@@ -94,7 +94,11 @@ Known weaknesses:
 - A probe timing of run `dec_clean` was measured in simulation, not taken
   from the specification, and needs re-aiming if the crossing latency moves by
   more than about 7 cycles.
-- The density rules of the DRC deck were not run, and no metal fill was added.
+- The block has no fill, and fails the kit's density rules, which the
+  sign-off DRC does not run. The kit's density-only run on the signed-off GDS
+  gave Activ 32.4% (minimum 35%), Metal1 to Metal5 17 to 25% (minimum 35%)
+  and TopMetal1 and TopMetal2 19% (minimum 25%), so fill must be added
+  before tape-out (runs/full_run3.rst, doc/integration.rst).
 - The Liberty models are timed on the flow's extraction, which sign-off
   scales by 1.12 at the slow corner and 0.88 at the fast one, so they are
   slightly optimistic (doc/integration.rst).
