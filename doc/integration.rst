@@ -36,12 +36,13 @@ csd_decoder_taps.csv       supply pin shapes
 =========================  ====================================================
 
 Each Liberty model is written in an OpenROAD session of its own, because with
-several corners loaded the fast model took the slow clock-to-output. The
-models are timed in ``func`` mode and without the SDC's driving cells, so the
-chip's own drivers are not counted twice. They carry the clock trees as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs. They are timed on the flow's extraction, which
-sign-off scales by 1.12 at the slow corner and 0.88 at the fast one, so the
-slow model is slightly optimistic for setup and the fast one for hold.
+several corners loaded the fast model took the slow clock-to-output. The models
+are timed in ``func`` mode and without the SDC's driving cells, so the chip's
+own drivers are not counted twice. They carry the clock trees as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. They are timed on the
+flow's extraction, which sign-off scales by 1.12 at the slow corner and 0.88 at
+the fast one, so the slow model is slightly optimistic for setup and the fast
+one for hold.
 
 3. Outline
 ----------
@@ -224,4 +225,5 @@ signal pins and 10 tap shapes, and its LEF abstract 104 pins, the signal pins
 and the two supplies. The views have not been read into a chip-level
 floorplan or timer. Of the Liberty models only the clock-tree arcs of ``clk``
 (1.66 to 1.98 ns slow) and the clock-to-output of ``dec_valid`` at the
-smallest load (2.53 ns slow, 1.20 ns fast) were read.
+smallest load (2.53 ns slow, 1.20 ns fast) were read, and that ``test_mode``
+and ``scan_en`` carry no arc, as ``func`` mode holds them.

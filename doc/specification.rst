@@ -224,11 +224,12 @@ edge and has a small tree of its own.
 9. Power Grid
 -------------
 
-The grid uses Metal1 rails, TopMetal1 vertical stripes and TopMetal2
-horizontal stripes over the whole core. Over each SRAM, Metal5 horizontal
-stripes join the macro's Metal4 supply pins to TopMetal1. Signals use Metal1 to Metal5 only. Each rail has
-five supply taps on TopMetal2, which are its only pins: three on the south edge
-near x = W/6, W/2 and 5W/6, and two on the west edge near the height of C_N.
+The grid uses Metal1 rails, TopMetal1 vertical stripes and TopMetal2 horizontal
+stripes over the whole core. Over each SRAM, Metal5 horizontal stripes join the
+macro's Metal4 supply pins to TopMetal1. Signals use Metal1 to Metal5 only.
+Each rail has five supply taps on TopMetal2, which are its only pins: three on
+the south edge near x = W/6, W/2 and 5W/6, and two on the west edge near the
+height of C_N.
 
 The peak load is a full decode overlapping the next frame's transforms. At 1.25
 times that power the static drop must stay within 2% per rail. Static drop

@@ -29,7 +29,9 @@ and every one of the project's own scripts passed after it
 (runs/full_run3.rst). No item is pending, so `signoff/pending` is removed.
 
 The table gives each target against the measured result and the run that
-measured it. "full-3 eco" is run full-3 after the repair stage.
+measured it. "full-3 eco" is run full-3 after the repair stage, whose
+sign-off, bench figures and scripts come from `make signoff` at commit
+3d62eeb.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
