@@ -200,3 +200,5 @@ ci:
 
 include flow/views.mk
 include flow/scripts.mk
+include eco/eco1.mk
+include eco/views.mk

@@ -30,6 +30,13 @@ set sdc_file   [existing $views/$design.sdc]
 set pins_file  [existing $views/${design}_pins.csv]
 set taps_file  [existing $views/${design}_taps.csv]
 
+# Views that carry an early model for hold (VIEWS_EARLY_MODEL=1) are read
+# with it as the minimum library.
+set early_file ""
+if {[info exists ::env(VIEWS_EARLY_MODEL)] && $::env(VIEWS_EARLY_MODEL) eq "1"} {
+  set early_file [existing $views/${design}_${corner}_early.lib]
+}
+
 puts "Views $views, corner $corner"
 
 # -----------------------------------------------------------------------------
@@ -40,19 +47,27 @@ read_liberty [existing $kit/lib/sg13g2_stdcell_$kit_corner.lib]
 if {[catch {read_liberty $model_file} message]} {
   fail "the model $model_file does not load: $message"
 }
+if {$early_file ne "" && [catch {read_liberty -min $early_file} message]} {
+  fail "the model $early_file does not load: $message"
+}
 set lib_cell [sta::find_liberty_cell $design]
 if {$lib_cell eq "NULL"} {
   fail "the model $model_file has no cell $design"
 }
 
-set channel [open $model_file r]
-set model_text [read $channel]
-close $channel
-if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $model_text -> model_voltage]} {
-  fail "the model $model_file gives no nom_voltage"
-}
-if {abs($model_voltage - $voltage) > 0.005} {
-  fail "the model $model_file is characterized at $model_voltage V, not the $corner corner's $voltage V"
+foreach file [concat $model_file $early_file] {
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> model_voltage]} {
+    fail "the model $file gives no nom_voltage"
+  }
+  if {abs($model_voltage - $voltage) > 0.005} {
+    fail "the model $file is characterized at $model_voltage V, not the $corner corner's $voltage V"
+  }
+  if {$file eq $model_file} {
+    set model_text $text
+  }
 }
 
 read_lef [existing $kit/lef/sg13g2_tech.lef]
@@ -343,6 +358,29 @@ set delays [split [read $channel] "\n"]
 close $channel
 file delete $constraints
 
+# With VIEWS_REFERENCE_FILE (clock, pin, early_ns, late_ns) every port delay
+# counts instead from the clock's edge at the chip port plus the arrival at
+# the flat block's reference register, late for setup and early for hold, as
+# sign-off counts it.
+set reference {}
+if {[info exists ::env(VIEWS_REFERENCE_FILE)] && $::env(VIEWS_REFERENCE_FILE) ne ""} {
+  foreach row [csv_rows [existing $::env(VIEWS_REFERENCE_FILE)]] {
+    if {[llength $row] != 4 || ![string is double -strict [lindex $row 2]] || ![string is double -strict [lindex $row 3]]} {
+      fail "unparsed line in $::env(VIEWS_REFERENCE_FILE): [join $row ,]"
+    }
+    dict set reference [lindex $row 0] [lrange $row 2 3]
+  }
+  puts ""
+  puts "Port delays from the flat reference registers"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $reference $name]} {
+      fail "$::env(VIEWS_REFERENCE_FILE) gives no reference of $name"
+    }
+    puts [format "  %-10s early %.3f ns, late %.3f ns" $name {*}[dict get $reference $name]]
+  }
+}
+
 set moved 0
 foreach line $delays {
   if {![string match {set_*put_delay *} $line]} {
@@ -353,12 +391,19 @@ foreach line $delays {
     fail "unparsed port delay: $line"
   }
   lassign [dict get $latency $clock] pin offset
+  if {[dict size $reference]} {
+    set offset [lindex [dict get $reference $clock] [expr {$side eq "-max"}]]
+  }
   if {$kind eq "input"} {
     set value [expr {$value + $offset}]
   } else {
     set value [expr {$value - $offset}]
   }
-  set_${kind}_delay -clock $clock -reference_pin [get_pins u_block/$pin] $side $value [get_ports $port]
+  if {[dict size $reference]} {
+    set_${kind}_delay -clock $clock $side $value [get_ports $port]
+  } else {
+    set_${kind}_delay -clock $clock -reference_pin [get_pins u_block/$pin] $side $value [get_ports $port]
+  }
   incr moved
 }
 if {!$moved} {
@@ -382,6 +427,7 @@ proc port_slack {port side} {
   return $worst
 }
 
+set port_figures {}
 set groups {
   {smp_* in}       {smp_*}
   {dec_ready in}   {dec_ready}
@@ -405,8 +451,10 @@ foreach {group patterns} $groups {
   set where {max {} min {}}
   set untimed {}
   foreach port $ports {
+    dict set port_figures [get_name $port] group $group
     foreach side {max min} {
       set slack [port_slack $port $side]
+      dict set port_figures [get_name $port] $side $slack
       if {$slack eq ""} {
         lappend untimed "[get_name $port] ([dict get {max setup min hold} $side])"
         continue
@@ -430,6 +478,22 @@ foreach {group patterns} $groups {
   if {[llength $untimed]} {
     problem "group $group has no timed path at [join $untimed {, }]"
   }
+}
+
+# Every port's own figures go to VIEWS_PORTS_FILE when it is set.
+if {[info exists ::env(VIEWS_PORTS_FILE)] && $::env(VIEWS_PORTS_FILE) ne ""} {
+  set channel [open $::env(VIEWS_PORTS_FILE) w]
+  puts $channel [join {port group setup hold} \t]
+  dict for {name figures} $port_figures {
+    set row [list $name [dict get $figures group]]
+    foreach side {max min} {
+      set slack [dict get $figures $side]
+      lappend row [expr {$slack eq "" ? "none" : [format %.6f $slack]}]
+    }
+    puts $channel [join $row \t]
+  }
+  puts $channel "end\t[dict size $port_figures]"
+  close $channel
 }
 
 # -----------------------------------------------------------------------------
