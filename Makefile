@@ -173,30 +173,49 @@ $(STAMPS)/fill.done: $(STAMPS)/fill.sum $(STAMPS)/eco.done
 # Every check runs before the target fails, and the current density script
 # reads the ir output of the sign-off run before it. The run records its main
 # figures in runs/signoff.csv, which is committed with the run's record.
-signoff: $(STAMPS)/fill.done
+#
+# Release 1.0 and the window check ECO on it are signed off side by side, each
+# into its own log, and the scripts then run on both blocks.
+FLOORPLAN_CONFIG := flow/config.mk flow/floorplan.mk flow/place.mk
+
+signoff: $(STAMPS)/fill.done $(STAMPS)/eco1_fill.done $(STAMPS)/eco1_synth.done
+	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
+	signoff run $(SIGNOFF) -j $(NUM_CORES) --record > build/signoff/csd_decoder.log 2>&1 & base=$$!; \
+	signoff run $(ECO1_SIGNOFF) -j $(NUM_CORES) --record > build/signoff/csd_decoder_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/csd_decoder.log build/signoff/csd_decoder_eco1.log; \
 	$(MAKE) --no-print-directory -k script_checks || status=1; \
-	PLACED_ODB=$(PLACED) FLOW_CONFIG="flow/config.mk flow/floorplan.mk flow/place.mk" \
-	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	PLACED_ODB=$(PLACED) FLOW_CONFIG="$(FLOORPLAN_CONFIG)" $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory eco1_script_checks || status=1; \
 	exit $$status
 
 # The release bars: nothing may be open, and the main figures must lie within
 # 2% of those that the sign-off run before it recorded in runs/signoff.csv.
-# Its reports go to a folder of their own, so that the sign-off run's stay.
-release: $(STAMPS)/fill.done
-	signoff run $(SIGNOFF) -j $(NUM_CORES) --release --out build/signoff/release
+# Its reports go to folders of their own, so that the sign-off runs' stay.
+release: $(STAMPS)/fill.done $(STAMPS)/eco1_fill.done $(STAMPS)/eco1_synth.done
+	mkdir -p build/signoff
+	status=0; \
+	signoff run $(SIGNOFF) -j $(NUM_CORES) --release --out build/signoff/release \
+	  > build/signoff/release.log 2>&1 & base=$$!; \
+	signoff run $(ECO1_SIGNOFF) -j $(NUM_CORES) --release --out build/signoff/release_eco1 \
+	  > build/signoff/release_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/release.log build/signoff/release_eco1.log; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci:
+ci: $(STAMPS)/eco1_sources.done
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
+	signoff run $(ECO1_SIGNOFF) -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci_eco1
 	$(MAKE) place
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --early $(PLACED)
-	PLACED_ODB=$(PLACED) FLOW_CONFIG="flow/config.mk flow/floorplan.mk flow/place.mk" \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	PLACED_ODB=$(PLACED) FLOW_CONFIG="$(FLOORPLAN_CONFIG)" $(OPENROAD) scripts/check_floorplan.tcl
 
 include flow/views.mk
 include flow/scripts.mk

@@ -110,3 +110,23 @@ $(STAMPS)/eco1_fill.done: $(STAMPS)/eco1_fill.sum $(STAMPS)/eco1.done $(STAMPS)/
 .PHONY: eco1_fill
 
 eco1_fill: $(STAMPS)/eco1_fill.done
+
+# -----------------------------------------------------------------------------
+# Scripts on the changed block
+# -----------------------------------------------------------------------------
+
+# The project's scripts read the changed block, its sign-off run and the
+# patched RTL. The scan order comes from release 1.0's placement, which the
+# change keeps.
+ECO1_SCRIPTS_OUT := build/scripts_eco1
+
+.PHONY: eco1_script_checks
+
+eco1_script_checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k script_checks SCRIPTS_RESULTS=$(ECO1_RESULTS) SCRIPTS_OUT=$(ECO1_SCRIPTS_OUT) \
+	  MARGIN_SIGNOFF=build/signoff/csd_decoder_eco1 DENSITY_CONFIG=$(ECO1_SIGNOFF) \
+	  FOUR_STATE_DESIGN=$(ECO1_SOURCES)/design.json SCAN_ORDER_DB=$(PLACED) || status=1; \
+	PLACED_ODB=$(ECO1_RESULTS)/6_final.odb FLOW_CONFIG="$(FLOORPLAN_CONFIG)" \
+	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status

@@ -508,10 +508,6 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_window_check.rpt
 
-# Diodes would add cells, so the long new nets reach their gates through
-# jumpers to a higher layer instead.
-repair_antennas -jumper_only
-
 # A tie net whose loads all moved keeps only its tie cell.
 dict for {name net} $changed {
   if {[llength [$net getITerms]] > 1 && [llength [$net getGuides]] == 0} {

@@ -16,7 +16,10 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
+source [file join [file dirname [file normalize [info script]]] held_wires.tcl]
+set held [ndr_hold $block]
 detailed_route {*}$route_args
+ndr_release $block $held
 
 if {![design_is_routed]} {
   error "window_route.tcl: nets are left unrouted"
@@ -33,10 +36,10 @@ if {[check_antennas -report_file $report]} {
   set pin ""
   set ratio 0
   while {[gets $file line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net]} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
       continue
     }
-    if {[regexp {^\s*Pin: (\S+)/(\S+)} $line -> inst pin_name]} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst pin_name]} {
       set pin [list $inst $pin_name]
       continue
     }

@@ -19,14 +19,18 @@ script_checks: four_state four_state_synth four_state_final clock_report electri
 FOUR_STATE_SYNTH ?= $(SCRIPTS_RESULTS)/1_synth.v
 FOUR_STATE_FINAL ?= $(SCRIPTS_RESULTS)/6_final.v
 
+FOUR_STATE_DESIGN ?= design.json
+
 four_state:
-	scripts/four_state/four_state.py
+	scripts/four_state/four_state.py --design $(FOUR_STATE_DESIGN) --out $(SCRIPTS_OUT)/four_state/rtl
 
 four_state_synth:
-	scripts/four_state/four_state.py --netlist $(FOUR_STATE_SYNTH)
+	scripts/four_state/four_state.py --design $(FOUR_STATE_DESIGN) --netlist $(FOUR_STATE_SYNTH) \
+	  --out $(SCRIPTS_OUT)/four_state/1_synth
 
 four_state_final:
-	scripts/four_state/four_state.py --netlist $(FOUR_STATE_FINAL)
+	scripts/four_state/four_state.py --design $(FOUR_STATE_DESIGN) --netlist $(FOUR_STATE_FINAL) \
+	  --out $(SCRIPTS_OUT)/four_state/6_final
 
 # -----------------------------------------------------------------------------
 # Clock insertion and skew
@@ -80,8 +84,10 @@ electrical_margin:
 # -----------------------------------------------------------------------------
 
 # Reads the current and voltage files of the last signoff run with its ir check.
+DENSITY_CONFIG ?= signoff/csd_decoder.toml
+
 current_density:
-	scripts/current_density.py --out $(SCRIPTS_OUT)/current_density
+	scripts/current_density.py --config $(DENSITY_CONFIG) --out $(SCRIPTS_OUT)/current_density
 
 # -----------------------------------------------------------------------------
 # Scan shift and capture through every chain

@@ -45,11 +45,12 @@ def existing(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", help="gate-level netlist of csd_decoder (default: the RTL of design.json)")
 parser.add_argument("--root", default=str(PROJECT), help="tree that holds design.json and the RTL")
+parser.add_argument("--design", help="design file whose paths count from --root (default: its design.json)")
 parser.add_argument("--out", help="work folder (default: build/scripts/four_state/rtl or /NETLIST)")
 args = parser.parse_args()
 
 root = pathlib.Path(args.root).resolve()
-design = json.loads(existing(root / "design.json").read_text())
+design = json.loads(existing(pathlib.Path(args.design) if args.design else root / "design.json").read_text())
 
 if args.netlist:
     sources = [existing(args.netlist).resolve()]
