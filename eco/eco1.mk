@@ -45,8 +45,8 @@ $(STAMPS)/eco1_synth.done: $(STAMPS)/eco1_sources.done $(STAMPS)/synth.sum
 # The change starts from release 1.0's signed-off database and is routed in
 # two sessions, since the router takes its guides from the database only in
 # a session without global routes. A route that breaks the antenna rule on
-# a changed net is done again with spare gate area added there, at most
-# three times.
+# a changed net is done again with spare gate area added at the broken gate,
+# in three rounds at most.
 ECO1_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                      DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=eco1 \
                      DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES)

@@ -78,7 +78,7 @@ proc ndr_hold {block} {
     $net setSpecial
     dict set held [$net getName] [list $wire $guides]
   }
-  puts "ECO: [dict size $held] routed nets with a non-default rule held during detailed routing"
+  puts "Held wires: [dict size $held] routed nets with a non-default rule held during detailed routing"
   return $held
 }
 

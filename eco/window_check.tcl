@@ -140,18 +140,13 @@ if {[llength $grant_n] != 1} {
 }
 set grant_n [lindex $grant_n 0]
 
-# The check register's next state is an inverter's output, which the wait
-# counter shares. The register takes NOR of the inverter's input and the
-# hit instead.
+# The check register's scan select and scan input
 set checked     [register u_ldpc.u_arbiter.win_checked]
-set next_driver [driver [pin_net $checked D]]
-if {[function $next_driver] ne "inv"} {
-  fail "win_checked's next state is not an inverter's output"
-}
-set next_n [pin_net $next_driver A]
+set scan_enable [pin_net $checked SCE]
+set scan_chain  [pin_net $checked SCD]
 
 puts "Window check: grant inverted on [$grant_n getName], half mismatch on [$half_miss getName],\
-  next state inverted on [$next_n getName]"
+  scan select on [$scan_enable getName], scan input on [$scan_chain getName]"
 
 # -----------------------------------------------------------------------------
 # Spare cells
@@ -174,6 +169,47 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Window check: [llength $spares] free spare gates"
+
+# The fix takes its gates from the six groups nearest to the mean of the
+# registers and gates that it reads and drives, and from the group nearest
+# to win_checked, which holds the gates at the register's scan pins.
+set anchors [concat $candidate_word $window_word [list $grant_n $half_miss $scan_chain]]
+set x 0
+set y 0
+foreach net $anchors {
+  lassign [centre [driver $net]] net_x net_y
+  set x [expr {$x + $net_x}]
+  set y [expr {$y + $net_y}]
+}
+set x [expr {$x / [llength $anchors]}]
+set y [expr {$y / [llength $anchors]}]
+set group_reach [dict create]
+foreach spare $spares {
+  lassign $spare inst kind group
+  lassign [centre $inst] spare_x spare_y
+  set reach [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+  if {![dict exists $group_reach $group] || $reach < [dict get $group_reach $group]} {
+    dict set group_reach $group $reach
+  }
+}
+set groups [lrange [lmap pair [lsort -integer -index 1 [lmap {group reach} $group_reach {list $group $reach}]] {
+  lindex $pair 0
+}] 0 5]
+set checked_group ""
+set checked_reach 0
+lassign [centre $checked] x y
+foreach spare $spares {
+  lassign $spare inst kind group
+  lassign [centre $inst] spare_x spare_y
+  set reach [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+  if {$kind eq "nor2" && ($checked_group eq "" || $reach < $checked_reach)} {
+    set checked_group $group
+    set checked_reach $reach
+  }
+}
+lappend groups $checked_group
+set spares [lmap spare $spares {expr {[lindex $spare 2] in $groups ? $spare : [continue]}}]
+puts "Window check: groups [join [lsort -integer $groups] {, }] hold [llength $spares] free spare gates"
 
 # Nets whose pins change, and whose wires are therefore routed again
 set changed [dict create]
@@ -200,9 +236,9 @@ proc gate {kind name inputs} {
   return $name
 }
 
-# hit = decoder grant, both words equal, and the access in the decoded half.
-# Bits 0 to 4 compare in the spares' multiplexers, bits 5 and 6 in NAND and
-# NOR gates, since each group holds one multiplexer.
+# equal_n is low while both words are equal and the access is in the
+# decoded half. Bits 0 to 4 compare in the spares' multiplexers, bits 5 and
+# 6 in NAND and NOR gates, since each group holds one multiplexer.
 set match    {}
 set mismatch {}
 for {set bit 0} {$bit < 5} {incr bit} {
@@ -226,22 +262,31 @@ for {set bit 5} {$bit < 7} {incr bit} {
 set low_pair_n  [gate nand2 low_pair_n [lrange $match 0 1]]
 set high_pair_n [gate nand2 high_pair_n [lrange $match 2 3]]
 set middle      [gate nor2 middle_match [lrange $mismatch 0 1]]
-set granted     [gate nor2 granted_match [list [lindex $mismatch 2] $grant_n]]
+set side        [gate nor2 side_match [list [lindex $mismatch 2] $half_miss]]
 set pairs       [gate nor2 pairs_match [list $low_pair_n $high_pair_n]]
-set half        [gate inv half [list $half_miss]]
-set first_n     [gate nand2 first_n [list $middle $granted]]
-set second_n    [gate nand2 second_n [list $pairs $half]]
-set hit         [gate nor2 hit [list $first_n $second_n]]
+set rest_n      [gate nand2 rest_n [list $middle $side]]
+set rest        [gate inv rest [list $rest_n]]
+set equal_n     [gate nand2 equal_n [list $pairs $rest]]
 
-# win_checked takes NOR of its old inverted next state and the hit.
-set next        [gate nor2 next [list $next_n $hit]]
+# The decoder grant comes last, since it arrives late.
+set hit         [gate nor2 hit [list $equal_n $grant_n]]
 
+# win_checked's own input lies on a path through the grant that keeps 1.26 ns
+# of slack, which a detour to a spare group uses up. The hit therefore loads
+# the register through its scan multiplexer instead: the select takes the
+# hit or scan_en, and the scan input takes the chain only while scan_en is
+# high, so that a hit loads 0 in functional mode.
+set select      [gate mux2 scan_select [list $scan_enable $hit high]]
+set chain_n     [gate nand2 chain_n [list $scan_enable $scan_chain]]
+set chain       [gate inv chain [list $chain_n]]
+set pinned      [list $select $chain_n $chain]
 # -----------------------------------------------------------------------------
 # Spare choice
 # -----------------------------------------------------------------------------
 
-# Each gate first takes the free spare of its kind nearest to the mean of
-# the cells that drive it. Gates then move to other free spares, or swap with
+# The gate on win_checked's late path takes the free NOR nearest to the
+# register. Every other gate first takes the free spare of its kind nearest
+# to the mean of the cells that drive it. Gates then move to other free spares, or swap with
 # gates of their kind, while that shortens the half perimeter of their nets,
 # counted over the design cells and the spares that each net joins.
 set place         [dict create]
@@ -288,7 +333,11 @@ proc assign {name index} {
 
 foreach name $order {
   lassign [dict get $gates $name] kind inputs
-  assign $name [nearest $kind [lmap input $inputs {point $input}]]
+  if {$name in $pinned} {
+    assign $name [nearest $kind [list [centre $checked]]]
+  } else {
+    assign $name [nearest $kind [lmap input [lsearch -all -inline -not -exact $inputs high] {point $input}]]
+  }
 }
 
 # Nets as lists of their members: a design net's driver, the gates that it
@@ -297,10 +346,13 @@ set members [dict create]
 foreach name $order {
   dict lappend members $name $name
   foreach input [lindex [dict get $gates $name] 1] {
-    dict lappend members $input $name
+    if {$input ne "high"} {
+      dict lappend members $input $name
+    }
   }
 }
-dict lappend members $next checked
+dict lappend members $select checked
+dict lappend members $chain checked
 
 proc net_length {net} {
   set xs {}
@@ -323,6 +375,16 @@ proc net_length {net} {
                 [::tcl::mathfunc::max {*}$ys] - [::tcl::mathfunc::min {*}$ys]}]
 }
 
+# The spares and most design drivers are small gates, whose slew grows with
+# the square of a long wire. A net's cost therefore adds its length squared
+# over 300 um, and a design net, whose other loads lie on timed paths, counts
+# twice.
+proc net_cost {net} {
+  set length [net_length $net]
+  set cost [expr {$length + double($length) * $length / (300.0 * $::dbu)}]
+  return [expr {[dict exists $::gates $net] ? $cost : 2.0 * $cost}]
+}
+
 proc gate_nets {names} {
   set nets {}
   dict for {net list} $::members {
@@ -338,6 +400,10 @@ proc gate_nets {names} {
 
 proc length_of {nets} {
   return [::tcl::mathop::+ 0 {*}[lmap net $nets {net_length $net}]]
+}
+
+proc cost_of {nets} {
+  return [::tcl::mathop::+ 0 {*}[lmap net $nets {net_cost $net}]]
 }
 
 # Annealing from a fixed seed keeps the choice repeatable. A move takes one
@@ -356,11 +422,16 @@ dict for {name inst} $spare_of {
 }
 
 expr {srand(1)}
-set total       [length_of [dict keys $members]]
-set before      $total
-set temperature [expr {50.0 * $dbu}]
-for {set step 0} {$step < 30000} {incr step} {
+set before      [length_of [dict keys $members]]
+set total       [cost_of [dict keys $members]]
+set best        [list $total $spare_of $place $holder]
+set temperature [expr {400.0 * $dbu}]
+for {set step 0} {$step < 100000} {incr step} {
+  set temperature [expr {$temperature * 0.99994}]
   set name  [lindex $order [expr {int(rand() * [llength $order])}]]
+  if {$name in $pinned} {
+    continue
+  }
   set kind  [lindex [dict get $gates $name] 0]
   set list  [dict get $candidates $kind]
   set inst  [lindex $list [expr {int(rand() * [llength $list])}]]
@@ -369,14 +440,17 @@ for {set step 0} {$step < 30000} {incr step} {
     continue
   }
   set other [expr {[dict exists $holder $inst] ? [dict get $holder $inst] : ""}]
+  if {$other in $pinned} {
+    continue
+  }
   set moved [expr {$other eq "" ? [list $name] : [list $name $other]}]
   set nets  [gate_nets $moved]
-  set cost  [length_of $nets]
+  set cost  [cost_of $nets]
   dict set place $name [centre $inst]
   if {$other ne ""} {
     dict set place $other [centre $own]
   }
-  set delta [expr {[length_of $nets] - $cost}]
+  set delta [expr {[cost_of $nets] - $cost}]
   if {$delta <= 0 || rand() < exp(-$delta / $temperature)} {
     dict set spare_of $name $inst
     dict unset holder $own
@@ -386,14 +460,53 @@ for {set step 0} {$step < 30000} {incr step} {
       dict set holder $own $other
     }
     set total [expr {$total + $delta}]
+    if {$total < [lindex $best 0]} {
+      set best [list $total $spare_of $place $holder]
+    }
   } else {
     dict set place $name [centre $own]
     if {$other ne ""} {
       dict set place $other [centre $inst]
     }
   }
-  set temperature [expr {$temperature * 0.9997}]
 }
+lassign $best total spare_of place holder
+
+# A gate whose output runs over 450 um drives it through the free buffer of
+# its own group.
+set buffers {}
+foreach name $order {
+  if {[net_length $name] <= 450 * $dbu} {
+    continue
+  }
+  regexp {^spare_(\d+)_} [[dict get $spare_of $name] getName] -> group
+  set buffer ""
+  foreach inst [dict get $candidates buf] {
+    if {[$inst getName] eq "spare_${group}_buf_0" && ![dict exists $holder $inst]} {
+      set buffer $inst
+    }
+  }
+  if {$buffer eq ""} {
+    fail "[format %.0f [expr {double([net_length $name]) / $dbu}]] um net $name has no free buffer in group $group"
+  }
+  set repeater ${name}_buffer
+  dict set gates $repeater [list buf [list $name]]
+  foreach other $order {
+    lassign [dict get $gates $other] kind inputs
+    dict set gates $other [list $kind [lmap input $inputs {expr {$input eq $name ? $repeater : $input}}]]
+  }
+  dict set spare_of $repeater $buffer
+  dict set place $repeater [centre $buffer]
+  dict set holder $buffer $repeater
+  if {$select eq $name} {
+    set select $repeater
+  }
+  if {$chain eq $name} {
+    set chain $repeater
+  }
+  lappend buffers $repeater
+}
+set order [concat $order $buffers]
 puts [format "Window check: spare choice %.0f um of half perimeter, %.0f um at the start" \
   [expr {double([length_of [dict keys $members]]) / $dbu}] [expr {double($before) / $dbu}]]
 
@@ -421,17 +534,22 @@ foreach name $order {
   lassign [dict get $gates $name] kind inputs
   switch -- $kind {
     mux2    { set pins {S A0 A1} }
-    inv     { set pins {A} }
+    inv     -
+    buf     { set pins {A} }
     default { set pins {A B} }
   }
   foreach pin_name $pins input $inputs {
     if {[dict exists $gates $input]} {
       set input [dict get $output_of $input]
+    } elseif {$input eq "high"} {
+      regexp {^spare_(\d+)_} [[dict get $spare_of $name] getName] -> group
+      set input [$block findNet spare_${group}_high]
     }
     connect [pin [dict get $spare_of $name] $pin_name] $input
   }
 }
-connect [pin $checked D] [dict get $output_of $next]
+connect [pin $checked SCE] [dict get $output_of $select]
+connect [pin $checked SCD] [dict get $output_of $chain]
 
 # -----------------------------------------------------------------------------
 # Antenna loads
@@ -522,6 +640,10 @@ foreach name $order {
     [expr {double($y) / $dbu}]]
 }
 puts "Window check: [llength $order] spare gates used, [dict size $changed] nets to route again"
+
+set listing [open $::env(RESULTS_DIR)/window_nets.txt w]
+puts $listing [join [lsort [dict keys $changed]] \n]
+close $listing
 
 # The router takes its guides from the database only in a session without
 # global routes, so it runs in window_route.tcl.

@@ -16,10 +16,24 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-source [file join [file dirname [file normalize [info script]]] held_wires.tcl]
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join $eco_dir held_wires.tcl]
+write_def $::env(RESULTS_DIR)/window_before_route.def
 set held [ndr_hold $block]
 detailed_route {*}$route_args
 ndr_release $block $held
+write_def $::env(RESULTS_DIR)/window_after_route.def
+
+# The router may move the wires of a few neighbours to clear its last
+# violations beside the new wires. Holding them as well left violations
+# that the router could not clear, so they are listed, not held.
+catch {exec python3 [file join $eco_dir net_changes.py] $::env(RESULTS_DIR)/window_before_route.def \
+  $::env(RESULTS_DIR)/window_after_route.def --changed $::env(RESULTS_DIR)/window_nets.txt \
+  > $::env(REPORTS_DIR)/window_net_changes.log}
+puts [exec cat $::env(REPORTS_DIR)/window_net_changes.log]
+if {![regexp {nets differ} [exec cat $::env(REPORTS_DIR)/window_net_changes.log]]} {
+  error "window_route.tcl: net_changes.py gave no count"
+}
 
 if {![design_is_routed]} {
   error "window_route.tcl: nets are left unrouted"
@@ -84,20 +98,27 @@ report_eco after
 
 set changed {}
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] ne "sg13g2_dfrbpq_1"} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend changed [$inst getName]
-      }
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend changed [$inst getName]
     }
   }
 }
 puts "Window check: [llength $changed] spare gates drive a net"
 foreach name $changed {
-  set path [find_timing_paths -through [get_pins $name/*] -path_delay max -group_path_count 1]
-  set hold [find_timing_paths -through [get_pins $name/*] -path_delay min -group_path_count 1]
-  puts [format "Window check: %-20s setup %7.3f  hold %7.3f  to %s" $name [get_property $path slack] \
-    [get_property $hold slack] [get_full_name [get_property $path endpoint]]]
+  foreach kind {max min} {
+    set path [find_timing_paths -through [get_pins $name/*] -path_delay $kind -group_path_count 1]
+    if {[llength $path] == 0} {
+      error "window_route.tcl: no $kind path through $name"
+    }
+    dict set slack $kind [get_property $path slack]
+    dict set end $kind [get_full_name [get_property $path endpoint]]
+  }
+  puts [format "Window check: %-20s setup %7.3f  hold %7.3f  to %s" $name [dict get $slack max] \
+    [dict get $slack min] [dict get $end max]]
 }
 report_checks -through [get_pins -of_objects [get_cells $changed]] -path_delay max -format full_clock_expanded \
   -fields {fanout cap slew} -digits 3
