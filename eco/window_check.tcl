@@ -84,12 +84,42 @@ proc centre {inst} {
 # Design nets
 # -----------------------------------------------------------------------------
 
-# Candidate word of the decoder and word of the held window access
+# The cell library allows a fanout of 8. A net that already drives 8 pins
+# is read after the inverter among its loads instead, which flips its sense.
+proc loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
+proc tap {net} {
+  if {[loads $net] < 8} {
+    return [list $net 0]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [function $inst] eq "inv"} {
+      set output [pin_net $inst Y]
+      if {[loads $output] < 8} {
+        return [list $output 1]
+      }
+    }
+  }
+  fail "[$net getName] drives 8 pins and no inverter among them has room"
+}
+
+# Candidate word of the decoder and word of the held window access, with
+# the sense of each window bit
 set candidate_word {}
 set window_word    {}
+set window_sense   {}
 for {set bit 0} {$bit < 7} {incr bit} {
-  lappend candidate_word [pin_net [register u_ldpc.u_sequencer.candidate_word\[$bit\]] Q]
-  lappend window_word    [pin_net [register u_ldpc.u_arbiter.win_held_addr\[[expr {$bit + 2}]\]] Q]
+  lassign [tap [pin_net [register u_ldpc.u_sequencer.candidate_word\[$bit\]] Q]] net inverted
+  if {$inverted} {
+    fail "candidate_word\[$bit\] drives 8 pins"
+  }
+  lappend candidate_word $net
+  lassign [tap [pin_net [register u_ldpc.u_arbiter.win_held_addr\[[expr {$bit + 2}]\]] Q]] net inverted
+  lappend window_word  $net
+  lappend window_sense $inverted
 }
 
 # Half mismatch: the exclusive OR of the access's half bit and decode_half
@@ -245,13 +275,20 @@ for {set bit 0} {$bit < 5} {incr bit} {
   set word      [lindex $candidate_word $bit]
   set word_n    [gate inv word_n_$bit [list $word]]
   set selection [lindex $window_word $bit]
+  set data      [list $word_n $word]
+  if {[lindex $window_sense $bit]} {
+    set data [lreverse $data]
+  }
   if {$bit < 2} {
-    lappend match [gate mux2 match_$bit [list $selection $word_n $word]]
+    lappend match [gate mux2 match_$bit [list $selection {*}$data]]
   } else {
-    lappend mismatch [gate mux2 mismatch_$bit [list $selection $word $word_n]]
+    lappend mismatch [gate mux2 mismatch_$bit [list $selection {*}[lreverse $data]]]
   }
 }
 for {set bit 5} {$bit < 7} {incr bit} {
+  if {[lindex $window_sense $bit]} {
+    fail "win_held_addr\[[expr {$bit + 2}]\] drives 8 pins"
+  }
   set pair    [list [lindex $candidate_word $bit] [lindex $window_word $bit]]
   set both    [gate nand2 both_n_$bit $pair]
   set neither [gate nor2 neither_$bit $pair]
@@ -377,11 +414,14 @@ proc net_length {net} {
 
 # The spares and most design drivers are small gates, whose slew grows with
 # the square of a long wire. A net's cost therefore adds its length squared
-# over 300 um, and a design net, whose other loads lie on timed paths, counts
-# twice.
+# over 300 um and 20 times what it runs over 450 um, beyond which it needs a
+# buffer. A design net, whose other loads lie on timed paths, counts twice.
 proc net_cost {net} {
   set length [net_length $net]
   set cost [expr {$length + double($length) * $length / (300.0 * $::dbu)}]
+  if {$length > 450 * $::dbu} {
+    set cost [expr {$cost + 20.0 * ($length - 450 * $::dbu)}]
+  }
   return [expr {[dict exists $::gates $net] ? $cost : 2.0 * $cost}]
 }
 
@@ -597,6 +637,10 @@ if {[info exists ::env(WINDOW_ANTENNAS)] && [file exists $::env(WINDOW_ANTENNAS)
         break
       }
       set spare_inst [lindex $pair 1]
+      set inputs [llength [lmap iterm [$spare_inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      if {[loads $net] + $inputs > 8} {
+        continue
+      }
       $spare_inst setDoNotTouch 0
       foreach iterm [$spare_inst getITerms] {
         if {[$iterm isInputSignal]} {
@@ -606,6 +650,7 @@ if {[info exists ::env(WINDOW_ANTENNAS)] && [file exists $::env(WINDOW_ANTENNAS)
       }
       dict set spare_of_load [$spare_inst getName] $net_name
       lappend loads_used [list $net_name [$spare_inst getName]]
+      puts "Window check: [$spare_inst getName] loads $net_name against the antenna rule"
     }
     puts [format "Window check: %s broke the antenna rule at %s/%s %.2f times, %.2f um2 of gate added" \
       $net_name $inst_name $pin_name $excess $added]

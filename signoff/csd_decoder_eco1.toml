@@ -45,6 +45,14 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The change routes 64 nets again: the new nets of 33 spare gates, the
+# design nets that they read or that win_checked's scan pins take, the tie
+# nets that lost loads, and the nets of the spare inputs added against the
+# antenna rule. The router moves 10 neighbours beside the new wires.
+[[goal]]
+figure = "nets_rerouted"
+max    = 74
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
