@@ -427,16 +427,25 @@ or with the grounded bound, and keep the difference above as margin.
 12. Errata
 -----------
 
-A ring window read (``WIN_DATA``) of the half in decode can return a posterior
-word before its update. Where the window read's posterior port slot falls in
-the cycle right after the decoder's read of the same word, the window check
-sees the pending write-back flags of the cycle before, so the read is not
-held back and returns the word as it was before that read's update. A window
-read from 2 cycles after the decoder's read until the write-back waits and
-returns the updated word, as the interface specification (section 8) states.
-Decoder reads are not affected. Software that reads a half while it is
-decoded should therefore treat the value as possibly one update old, or read
-it after the decode ends.
+Release 1.0 has one functional erratum, which release 1.1 fixes. In 1.0 a
+ring window read (``WIN_DATA``) of the half in decode returns a posterior
+word before its update where the read's posterior port slot falls in the
+cycle right after the decoder's read of the same word. The window check
+registers the pending write-back flags of the cycle before, so it misses the
+flag that the decoder's read sets. A window read from 2 cycles after the
+decoder's read until the write-back waits and returns the updated word, as
+the interface specification (section 8) states. Decoder reads are not
+affected. With release 1.0, software that reads a half while it is decoded
+should treat the value as possibly one update old, or read it after the
+decode ends.
+
+Release 1.1 compares the word of a window access with the word that the
+decoder is granted in the same cycle, and on a match in the decoded half
+checks the access again in the next cycle, when the flag is set. The change
+is metal-only: spare gates already placed in release 1.0 build the compare
+and load ``win_checked`` through its scan multiplexer, and only Metal1 to
+Metal5 and their vias changed (runs/eco1.rst). The interface specification
+is unchanged.
 
 13. Sources of the Figures
 --------------------------

@@ -324,6 +324,13 @@ full_frame                  228 symbols through the front end and the decoder,
                             posterior compared with the model (R5)
 ==========================  =======================================================
 
+Release 1.1 is signed off with the bench and RTL that ``eco/window_check.patch``
+makes of these, in a copy that ``make eco1_sources`` writes. Its ``dec_clean``
+run also aims window reads of the half in decode 0, 1, 2 and 3 cycles after
+the decoder's read of the same word, from the timing of section 5.1, and
+checks each against the model. Release 1.0's RTL fails it at 1 cycle
+(runs/eco1.rst).
+
 The project's own scripts check the netlists and the layout where the
 sign-off command does not. They are listed below, and ``make signoff`` runs
 them after the sign-off run.

@@ -4,6 +4,10 @@
 
 .PHONY: eco1_views eco1_views_check eco1_port_table
 
+# make views and make views_check cover release 1.1 as well.
+views: eco1_views
+views_check: eco1_views_check
+
 ECO1_VIEWS_RESULTS ?= build/flow/results/ihp-sg13g2/csd_decoder/eco1
 ECO1_VIEWS_SIGNOFF ?= build/signoff/csd_decoder_eco1
 ECO1_VIEWS_SDC     ?= flow/csd_decoder.sdc
@@ -36,7 +40,8 @@ ECO1_VIEWS_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threa
 # the sign-off layout is timed flat. Each port's setup and hold are raised by
 # the amount that the model read better than flat, plus the guard. The
 # sign-off run of the same layout must therefore come first.
-eco1_views:
+eco1_views: $(STAMPS)/eco1_fill.done
+	test -f $(ECO1_VIEWS_SIGNOFF)/report.json
 	rm -rf $(ECO1_VIEWS) $(ECO1_VIEWS_WORK)
 	mkdir -p $(ECO1_VIEWS) $(ECO1_VIEWS_STAGE) $(ECO1_VIEWS_WORK)/written
 	cp $(ECO1_VIEWS_RESULTS)/6_final.odb $(ECO1_VIEWS_STAGE)/6_views.odb
