@@ -15,26 +15,39 @@ Release 1.0 is the block of run full-6, which signs off (``SIGNOFF PASS``)
 as routed, repaired by the repair stage (``make eco``) and filled. The repair
 stage moves no pin and no tap.
 
+Release 1.1 is release 1.0 with the window check fix of section 12, made in
+Metal1 to Metal5 through spare cells that release 1.0 already placed. Its
+outline, pins, pin order, taps, cells, placement and clock tree are release
+1.0's. It signs off as ``csd_decoder_eco1`` in run full-8. Sections 3 to 11
+give release 1.0's figures, and section 14 gives those that the change moved.
+
 2. Hand-off Views
 -----------------
 
-``make views`` writes the views below to ``build/views`` from the repaired
-database, which it builds first when it is out of date.
+``make views`` writes the views below to ``build/views`` from release 1.0's
+repaired database, and to ``build/eco1/views`` from release 1.1's, which it
+builds first when they are out of date. Release 1.1's views need its sign-off
+run first (section 2.2), and add an early model per corner and a listing of
+the port margins.
 
-=========================  ====================================================
-File                       Content
-=========================  ====================================================
-csd_decoder.gds            layout with the SRAMs
-csd_decoder.lef            abstract with pins, taps and obstructions
-csd_decoder.v              final netlist with scan chains and clock tree
-csd_decoder.spef           parasitics of the final netlist
-csd_decoder.sdc            constraints of every mode, as committed
-csd_decoder_slow.lib       timing model at 1.08 V, 125 C
-csd_decoder_typ.lib        timing model at 1.20 V, 25 C
-csd_decoder_fast.lib       timing model at 1.32 V, -40 C
-csd_decoder_pins.csv       signal pins in order around the outline
-csd_decoder_taps.csv       supply pin shapes
-=========================  ====================================================
+==============================  ====================================================
+File                            Content
+==============================  ====================================================
+csd_decoder.gds                 layout with the SRAMs
+csd_decoder.lef                 abstract with pins, taps and obstructions
+csd_decoder.v                   final netlist with scan chains and clock tree
+csd_decoder.spef                parasitics of the final netlist
+csd_decoder.sdc                 constraints of every mode, as committed
+csd_decoder_slow.lib            timing model at 1.08 V, 125 C
+csd_decoder_typ.lib             timing model at 1.20 V, 25 C
+csd_decoder_fast.lib            timing model at 1.32 V, -40 C
+csd_decoder_CORNER_early.lib    release 1.1 only: early model of each corner, for
+                                the chip's minimum library (section 2.3)
+csd_decoder_margins.csv         release 1.1 only: setup and hold margin of every
+                                port at every corner
+csd_decoder_pins.csv            signal pins in order around the outline
+csd_decoder_taps.csv            supply pin shapes
+==============================  ====================================================
 
 2.1 Timing Models
 ~~~~~~~~~~~~~~~~~
@@ -345,6 +358,11 @@ stops on a sink that it may not touch. They are therefore clocked and
 balanced like any other register, and their outputs float until a change
 uses them.
 
+Release 1.1 uses 37 of the spares, in groups 12, 13, 19, 35, 36, 39 and 40
+around the decoder's arbiter and sequencer: 33 gates of the window check and
+4 gates whose inputs serve as antenna gate area, with open outputs
+(runs/eco1.rst). The other 350, and every flip-flop, are still free.
+
 11. Fill
 --------
 
@@ -450,16 +468,44 @@ is unchanged.
 13. Sources of the Figures
 --------------------------
 
-Every figure in these notes is from run full-6, the release, unless a run
-is named. Run full-6 is run full-5's repaired block with the fill stage run
-again (runs/full_run6.rst), so its database, netlist and SPEF are full-5's.
-The power comes from the sign-off power check, and the drop and current
-density at 1.25 times from ``scripts/current_density.py``, which scales the
-sign-off ir results. The views of that block were written with
+Every figure of release 1.0 in these notes is from run full-6, the release,
+unless a run is named. Run full-6 is run full-5's repaired block with the fill
+stage run again (runs/full_run6.rst), so its database, netlist and SPEF are
+full-5's. The power comes from the sign-off power check, and the drop and
+current density at 1.25 times from ``scripts/current_density.py``, which
+scales the sign-off ir results. Release 1.0's views were written with
 ``make views``, with the models on the scaled parasitics. Its CSV files hold
 102 signal pins and 10 tap shapes, and its LEF abstract 104 pins, the signal
-pins and the two supplies. ``make views_check`` read those views back and
-passed at every corner (section 2.2). It times only ``func``, in which
-``test_mode`` and ``scan_en`` carry no arc. The resets and the ``scan`` mode
-were not read back, because the models hold no ``scan`` mode and the resets
-are bounded by a maximum delay rather than a budget.
+pins and the two supplies.
+
+Every figure of release 1.1 is from run full-8, which rebuilt release 1.0
+from an empty build folder, applied the change and signed off both levels
+(runs/eco1.rst). Its views were written with ``make views`` and read back
+with ``make views_check``, whose read-back of release 1.1 times only
+``func``, in which ``test_mode`` and ``scan_en`` carry no arc. The resets and
+the ``scan`` mode were not read back, because the models hold no ``scan``
+mode and the resets are bounded by a maximum delay rather than a budget.
+
+14. Release 1.1 Figures
+-----------------------
+
+The change moved the figures below. Every other figure of sections 3 to 11
+is the same in run full-8's sign-off and scripts for both releases.
+
+=================================  ============  ============
+Figure                             Release 1.0   Release 1.1
+=================================  ============  ============
+Worst setup, ``func``, slow        +0.275 ns     +0.220 ns
+Worst hold, ``func``, fast         +0.057 ns     +0.056 ns
+``clk`` insertion, slow            2.298 ns      2.305 ns
+``clk`` skew, slow                 0.332 ns      0.340 ns
+``clk`` mean arrival, slow         2.123 ns      2.123 ns
+Lowest metal density (Metal2)      37.51%        37.46%
+Worst setup with grounded fill     +0.238 ns     +0.186 ns
+Free spare gates and flip-flops    387           350
+=================================  ============  ============
+
+The worst setup path is the same in both releases, from
+``u_ldpc.u_arbiter.win_blocked`` to ``u_ldpc.u_sequencer.fetch_done``. In
+release 1.1 new wires beside three of its nets add coupling that takes
+0.055 ns from it.

@@ -193,11 +193,29 @@ and the second route passed with 4 spare loads on them.
 6. Timing Through the Change
 ----------------------------
 
-The stage's report on its own extraction, with the sign-off scaling, gave
-the worst paths below through the used spares. Every path through the change
-ends at ``win_checked``'s scan select.
+The stage's report on its own extraction, with the sign-off scaling and
+both corners, gave the worst paths below through the used spares. Every path
+through the compare ends at ``win_checked``'s scan select, and the two gates
+of the scan input carry only the scan chain's path.
 
-RESULTS_TIMING
+=====================================  ==========  ==========  ==========================
+Spares on the path                     Setup ns    Hold ns     Endpoint
+=====================================  ==========  ==========  ==========================
+grant NOR, its buffer, the select's    +1.249      +1.025      ``win_checked/SCE``
+multiplexer and the tree's last stage
+bits 0 and 1 (groups 19 and 40)        +1.249      +1.445      ``win_checked/SCE``
+bits 2 to 6 and the rest of the tree   +1.453      +1.051      ``win_checked/SCE``
+                                       to +3.418   to +1.525
+scan input (group 36)                  +6.401      +0.367      ``win_checked/SCD``
+=====================================  ==========  ==========  ==========================
+
+The block's worst setup path is release 1.0's, from ``win_blocked`` to
+``fetch_done``, and reads +0.220 ns in sign-off against +0.275 ns in release
+1.0. None of its cells changed. The new wires beside three of its nets add
+coupling (``_73467_/Y`` from 114.3 to 119.8 fF, ``rebuffer14520/X`` from
+72.0 to 78.8 fF and ``_76599_/Y`` from 123.7 to 128.6 fF at the slow
+corner), which delays its data by 0.062 ns and takes 0.055 ns from its
+slack.
 
 7. Fill
 -------
@@ -209,19 +227,116 @@ only within 8 um of a changed wire or guard shape, dropping those that would
 come closer than the gap to a kept tile. Activ and GatPoly fill must equal
 the release's, and the script fails otherwise.
 
-RESULTS_FILL
+In run full-8 the guard listed 3,293 nets against release 1.0's 3,240::
+
+    fill_guard.tcl: 2906 paths to 426 endpoints under 1.0 ns, worst 0.220 ns, 1895 nets on them, 1396 more clock nets
+
+The changed routing and the 211 guard shapes that differ give a refill area
+of 178,252 um2 (3.9% of the die). The table gives the tiles that the patch
+kept from release 1.0, dropped and took from the new fill.
+
+==========  ========  =======  ======
+Layer       Kept      Dropped  New
+==========  ========  =======  ======
+Metal1      174,246   7,176    6,774
+Metal2      173,987   8,443    7,893
+Metal3      172,938   8,082    7,445
+Metal4      180,884   8,867    8,562
+Metal5      173,322   8,585    7,997
+TopMetal1   8,874     451      425
+TopMetal2   8,633     508      498
+==========  ========  =======  ======
+
+Sign-off's DRC with the density rules passed, with Metal2 lowest at 37.46%
+against 37.51% in release 1.0. ``make fill_coupling`` on the change's GDS,
+with the tiles grounded, reads the worst setup path at the slow corner at
++0.186 ns against +0.220 ns without fill, and worst hold at the fast corner
+at +0.092 ns against +0.056 ns.
 
 8. Sign-off
 -----------
 
-RESULTS_SIGNOFF
+Run full-8 cloned commit 2c16463 into an empty build folder and built
+release 1.0 with ``make fill NUM_CORES=8`` in 39 minutes. Its filled GDS and
+netlist equal run full-7's byte for byte. The checkout then moved to commit
+26fff8f, which changes no input of release 1.0's stages, so their stamps
+held, and ``make signoff NUM_CORES=8`` built the change, synthesized the
+patched RTL for sign-off's equivalence, signed off both levels side by side
+and ran the project's scripts on both. The two verdicts were::
+
+    SIGNOFF PASS csd_decoder: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS csd_decoder_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+On the change, the frozen check held ports, pins, pin order, outline,
+placement, base layers, the clock tree and TopVia1 to TopMetal2 against
+release 1.0's database, equivalence passed against the patched RTL as
+synthesized, and gate-level simulation passed every run, the directed probes
+included, on that netlist and on the change's final netlist. Its goals were
+met: 0 cells added, moved or removed, and 74 nets routed again against a
+bound of 74. The project's scripts passed on both blocks::
+
+    CLOCK PASS slow: clk insertion 2.305 ns (limit 3.0), skew 0.340 ns (limit 0.6)
+    MARGIN PASS func slow  slew        169790 pins, worst spare_13_nor2_1/B 2.1575 of 2.5074, margin 14.0% (at least 5%)
+    VDD drop at 1.25 x: worst 20.31 mV (1.69% of 1.2 V) at (2019.36, 1372.14)
+    SCAN SHIFT PASS: 8 chains, 6002 flip-flops, up to 871 cycles, capture loaded 2953 off the shift path, 352 SRAM read register bits exact, 871 unload cycles, seed 1, 88 s
+    FLOORPLAN CHECK PASSED
+
+RELEASE_LINES
 
 9. Against Release 1.0
 ----------------------
 
-RESULTS_TABLE
+The table compares release 1.1's block with release 1.0's, both from run
+full-8's sign-off and scripts. Slack is in ns.
+
+==============================  ===========  ===========
+Figure                          Release 1.0  Release 1.1
+==============================  ===========  ===========
+Setup, ``func``, slow           +0.275       +0.220
+Setup, ``func``, typ            +1.690       +1.685
+Setup, ``func``, fast           +2.363       +2.361
+Setup, ``scan``, slow           +1.882       +1.858
+Setup, ``scan``, typ            +4.393       +4.379
+Setup, ``scan``, fast           +5.821       +5.813
+Hold, ``func``, slow            +0.308       +0.310
+Hold, ``func``, typ             +0.178       +0.177
+Hold, ``func``, fast            +0.057       +0.056
+Hold, ``scan``, slow            +0.388       +0.387
+Hold, ``scan``, typ             +0.178       +0.177
+Hold, ``scan``, fast            +0.072       +0.071
+Nets routed again               none         74
+Spare gates and flip-flops      387 free     37 used, 350 free
+Signal wire                     3,072,849 um 3,085,833 um
+Vias                            352,307      352,555
+Lowest metal density            37.51%       37.46% (Metal2)
+IR drop at the workload         1.354%       1.354%
+IR drop at 1.25 x, ``VDD``      1.69%        1.69%
+Power at the workload           157.27 mW    157.33 mW
+Clock skew, slow                0.332 ns     0.340 ns
+==============================  ===========  ===========
 
 10. Not Checked
 ---------------
 
-RESULTS_UNCHECKED
+- Ten nets that the change does not connect were routed again by the router
+  beside the new wires, among them the clock leaf net
+  ``clknet_leaf_35_u_ldpc.pipeline_clk_south_5`` in the trial runs and the
+  tie net ``spare_19_high`` in run full-8. Holding them was tried once and
+  failed (section 5). No other attempt was made.
+- Four spare gates serve only as gate area against the antenna rule, with
+  their outputs open. The rule's count is met, which the sign-off antenna
+  check confirms, but no extra diffusion protects those nets.
+- While the trunks are held, the router keeps new wires only to the layer's
+  spacing from them, not to their rule's. The wires of this change were not
+  measured against the trunks.
+- The directed probes rest on the synchronizer taking a request edge at
+  least 1.0 ns from a ``clk`` edge at the next edge, which the simulation
+  models without delays (section 3).
+- The router's held-wire path reads patch shapes from the wire's internal
+  encoding, and the fault that stopped it with 1,533 held nets is not
+  understood.
+- The fill's coupling is bounded with grounded tiles only, as in release 1.0.
+- The spare mix held one multiplexer a group, so the compare spread over six
+  groups. An exclusive-OR cell in each group would have kept it to about
+  three. The mix of release 1.0 is left as it is, since its placement is the
+  change's base.

@@ -31,6 +31,10 @@ full-5        routed          +0.395    0.0        +0.030     0         0      0
 full-5 eco    repaired, GDS   +0.275    0.0        +0.057     0         0      0.836      full_run5.rst
 full-6        fill again      +0.275    0.0        +0.057     0         0      0.836      full_run6.rst
 full-7        repaired, GDS   +0.275    0.0        +0.057     0         0      0.836      full_run6.rst
+eco1-a        ECO routed      +0.145    0.0        +0.057     0         0      0.836      eco1.rst
+eco1-b        ECO routed      -0.080    -0.080     +0.057     0         0      0.836      eco1.rst
+eco1-c        ECO, GDS        +0.199    0.0        +0.056     0         0      0.836      eco1.rst
+full-8        ECO, GDS        +0.220    0.0        +0.056     0         0      0.836      eco1.rst
 ============  ==============  ========  =========  =========  ========  =====  =========  ===============
 
 Hold before the clock tree is not repaired, so its figures there are for
@@ -52,6 +56,15 @@ setup and +0.056 ns hold with SIGNOFF PASS (full_run4.rst), and full-5 as
 block with the fill stage run again, keeping metal fill clear of near-critical
 and clock nets, and is the release (full_run6.rst). Run full-7 rebuilt the
 release commit from an empty folder and gave the same filled GDS.
+
+The eco1 runs apply the window check change to release 1.0's database
+through its spare cells. Runs eco1-a and eco1-b took the hit into
+``win_checked``'s functional input, whose detour to the spares left too
+little slack, and eco1-a broke a slew limit on a 726 um spare net. Run eco1-c
+took it through the register's scan multiplexer and signed off but for one
+pin over the fanout limit. Run full-8 rebuilt release 1.0 from an empty
+build folder, applied the final change and signed off both levels with
+``SIGNOFF PASS``. Its slack figures are sign-off's.
 
 2. Cell Count
 -------------

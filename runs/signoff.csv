@@ -16,3 +16,20 @@ csd_decoder,setup_slack_ns,0.274783
 csd_decoder,synth_cells,50145
 csd_decoder,timed_endpoints,28093
 csd_decoder,wire_length_um,3.07285e+06
+csd_decoder_eco1,bench_decode_cycles,10422
+csd_decoder_eco1,bench_overlap_end_ns,540180
+csd_decoder_eco1,bench_overlap_start_ns,455363
+csd_decoder_eco1,bench_transform_cycles,5735
+csd_decoder_eco1,cell_area_um2,835538
+csd_decoder_eco1,core_area_um2,4.36975e+06
+csd_decoder_eco1,die_area_um2,4.55347e+06
+csd_decoder_eco1,excepted_endpoints,3450
+csd_decoder_eco1,exceptions,8
+csd_decoder_eco1,hold_slack_ns,0.056283
+csd_decoder_eco1,max_delays_ns,8
+csd_decoder_eco1,period_ns,8.138
+csd_decoder_eco1,power_mw,157.332
+csd_decoder_eco1,setup_slack_ns,0.219975
+csd_decoder_eco1,synth_cells,50158
+csd_decoder_eco1,timed_endpoints,28093
+csd_decoder_eco1,wire_length_um,3.08583e+06

@@ -15,76 +15,91 @@ logic cells.
 The picture shows the routed layout of run full-5 after the repair stage,
 which run full-6 shares: the eleven SRAMs in four rows on a 2,464 x 1,848 um
 die, the decoder in the southern channel and the front end in the northern
-one, with the clock pin at the southwest corner.
+one, with the clock pin at the southwest corner. Release 1.1 changes only
+signal wires there, which do not show at this scale.
+
+## Release 1.1
+
+Release 1.1 fixes release 1.0's one functional erratum, a ring window read
+that could return a posterior word one update old (doc/integration.rst,
+section 12), by a metal-only change of release 1.0's signed-off database.
+Spare gates that release 1.0 already placed compare the word of a window
+access with the word that the decoder is granted in the same cycle, and on a
+match in the decoded half `win_checked` loads 0 through its own scan
+multiplexer, so the access is checked again one cycle later. The RTL and
+bench change is `eco/window_check.patch`, which `make` applies to a copy, and
+the layout change is the scripted stage `make eco1` on the database that
+`make` rebuilds for release 1.0 (runs/eco1.rst).
+
+| What changed | Release 1.1 against 1.0 |
+|---|---|
+| Cells | none added, moved, removed or resized; 37 spares used (33 gates of the fix, 4 spare inputs as antenna loads) in 7 groups, 350 of 387 left |
+| Nets | 74 routed again: the 64 that the change connects and 10 neighbours that the router moved beside them; every other wire kept, the 13 clock trunk nets included |
+| Layers | Metal1 to Metal5 and their vias; the wire grew from 3,072,849 to 3,085,833 um; metal fill redone within 8 um of the changed wires |
+| Base layers, pins, outline, clock tree | unchanged, as sign-off's frozen check shows |
+
+Run full-8 made every figure of this release from a clean checkout. It
+cloned commit 2c16463 into an empty build folder and built release 1.0 with
+`make fill NUM_CORES=8`, whose filled GDS and netlist are byte for byte
+those of release 1.0's runs full-6 and full-7. The same checkout then moved
+to commit 26fff8f, which changes no input of release 1.0's stages, and
+`make signoff NUM_CORES=8` applied the change, signed off both levels side
+by side and ran the project's scripts on both. «RELEASE_STEP» They gave:
+
+«VERDICTS»
+
+Release 1.0 stays buildable as released: its RTL, bench and flow scripts are
+unchanged, and `make signoff` signs it off again in every run.
 
 ## Release 1.0
 
 Release 1.0 is the block of run full-6. Run full-5 cloned commit d8fee0e
 into an empty folder, built it to the filled GDS with
-`make fill NUM_CORES=8` and signed it off. `make fill_coupling` then showed
-that its metal fill, counted as grounded, would take the worst setup path at
-the slow corner from +0.275 to -0.397 ns. Commit 6c1d962 keeps metal fill
-clear of the nets of near-critical setup paths and of the clock nets. Run
-full-6 put full-5's build folder into a clean clone of 6c1d962, where
-`make signoff NUM_CORES=8` ran the fill stage again, since its inputs had
-changed, and then sign-off. `make release NUM_CORES=8` followed. They gave:
-
-    make signoff:  SIGNOFF PASS csd_decoder: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    make release:  SIGNOFF PASS csd_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-Run full-7 then rebuilt the release commit 271b2b6 from an empty build
-folder, and its filled GDS is byte for byte full-6's. Its `make signoff`
-gave `SIGNOFF PASS csd_decoder: 29 passed` again, with every script passing
-and the same recorded figures, and its `make release` passed the release
-bars with 30 checks (runs/full_run6.rst, section 5).
-
-Every one of the project's own scripts passed after sign-off, and
-`make views` wrote the hand-off views from the signed-off database, which
-`make views_check` read back at every corner (doc/integration.rst). The
-commits after 6c1d962 add the run's records, figures and picture and change
-no input of the build. The RTL is the one frozen at commit 8b77cf2.
-
-Closed in this release are the fill and the kit's density rules, the timing
-models on the sign-off parasitics, a repair stage that keeps the wires of
-unchanged nets, the 52% outline, spare cells, and a 5% slew and capacitance
-margin in sign-off's reading. Open are the weaknesses listed below, none of
-which sign-off holds against the release.
+`make fill NUM_CORES=8` and signed it off. Commit 6c1d962 keeps metal fill
+clear of the nets of near-critical setup paths and of the clock nets, and
+run full-6 ran the fill stage again on full-5's block, with `SIGNOFF PASS`
+and the release bars (runs/full_run6.rst). Run full-7 rebuilt the release
+commit 271b2b6 from an empty build folder with the same filled GDS and
+figures. The RTL is the one frozen at commit 8b77cf2.
 
 ## Status
 
-The table gives each target against the result of run full-6, from its
-sign-off, bench runs and scripts, unless another source is named.
+The table gives each target against release 1.1's block in run full-8, from
+its sign-off, bench runs and scripts, with release 1.0's figure beside it
+where the change moved it.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Main clock at slow corner, setup | 122.88 MHz, slack >= 0 | +0.275 ns in `func`, +1.882 ns in `scan` | sign-off |
-| Hold at slow and fast corners | slack >= 0 | +0.057 ns (`func`, fast corner) | sign-off |
-| Slew, capacitance and fanout limits | none over, 5% margin | none over; worst margin 14.5% on slew (an SRAM data input) and 16.4% on capacitance, both at the slow corner | sign-off and `make electrical_margin` |
-| Transform and scan of a symbol | <= 7,000 cycles | 5,735 cycles | bench `workload` |
-| Decode, last metric to last word, 20 iterations | <= 24,000 cycles | 10,422 cycles | bench `workload` |
-| Decode at the 43-iteration clamp | <= 24,000 cycles | 22,189 cycles | bench `dec_nonconv` |
-| Clock insertion delay | <= 3.0 ns | 2.298 ns slow, 1.064 ns fast | `scripts/clock_report.tcl` |
-| Clock skew over every sink, SRAM pins included | <= 0.6 ns | 0.332 ns slow, 0.200 ns fast | `scripts/clock_report.tcl` |
-| Utilization, 4:3 outline | 52% | 52.1% of the 4.370 mm2 core with the SRAMs | `make size_table` |
-| Die area | <= 4,560,000 um2 | 4,553,472 um2, 2,464 x 1,848 um | sign-off |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | sign-off |
-| Supply taps | 5 per rail, 3 south and 2 west | 5 per rail on TopMetal2 | `scripts/check_floorplan.tcl` |
-| Router violations | 0 | 0 | flow report |
-| Fill and density | kit's density rules | pass, Metal2 lowest at 37.51% (minimum 35%), metal fill clear of near-critical and clock nets | sign-off drc |
-| Static IR drop at 1.25 x peak | <= 2% per rail | 1.69% `VDD`, 1.60% `VSS` (sign-off ir passes at the workload's 157.3 mW) | sign-off and `scripts/current_density.py` |
-| Supply current density at 1.25 x peak | < 70% of DC limit | 61.3% worst (a TopVia1 array beside a south tap) | `scripts/current_density.py` |
-| Placed cells | about 31,000 (ceiling 62,000) | 51,410 routed, from 38,422 synthesized logic cells (specification, section 12) | `make size_table` |
-| Spare cells | about 1% of logic cells | 387 gates and flip-flops in 43 groups, with 129 tie cells | `make size_table` |
-| Scan chains | 8, shift and capture clean | 8 chains, 6,002 flip-flops, all 352 SRAM read register bits exact after capture | `scripts/scan_shift` |
-| Testbench, coverage, mutants | all pass | pass: 12 runs, 99.3% lines, 98.3% branches, 29 of 30 and 19 of 20 mutants | sign-off; figures from `signoff run --only bench,coverage,mutants -v` at commit 6c1d962 |
-| LVS, DRC | clean | both pass, density rules included | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars included | sign-off |
+| Target | Limit | Release 1.1 (run full-8) | Release 1.0 | Source |
+|---|---|---|---|---|
+| Main clock at slow corner, setup | 122.88 MHz, slack >= 0 | +0.220 ns in `func`, +1.858 ns in `scan` | +0.275, +1.882 ns | sign-off |
+| Hold at slow and fast corners | slack >= 0 | +0.056 ns (`func`, fast corner) | +0.057 ns | sign-off |
+| Slew, capacitance and fanout limits | none over, 5% margin | none over; worst margin 14.0% on slew (a spare NOR input of the fix) and 16.4% on capacitance, both at the slow corner | 14.5%, 16.4% | sign-off and `make electrical_margin` |
+| Transform and scan of a symbol | <= 7,000 cycles | 5,735 cycles | same | bench `workload` |
+| Decode, last metric to last word, 20 iterations | <= 24,000 cycles | 10,422 cycles | same | bench `workload` |
+| Decode at the 43-iteration clamp | <= 24,000 cycles | 22,189 cycles | same | bench `dec_nonconv` |
+| Clock insertion delay | <= 3.0 ns | 2.305 ns slow, 1.065 ns fast | 2.298, 1.064 ns | `scripts/clock_report.tcl` |
+| Clock skew over every sink, SRAM pins included | <= 0.6 ns | 0.340 ns slow, 0.201 ns fast | 0.332, 0.200 ns | `scripts/clock_report.tcl` |
+| Utilization, 4:3 outline | 52% | 52.1% of the 4.370 mm2 core with the SRAMs | same | sign-off |
+| Die area | <= 4,560,000 um2 | 4,553,472 um2, 2,464 x 1,848 um | same | sign-off |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 wires, Metal1 at pins | same | sign-off |
+| Supply taps | 5 per rail, 3 south and 2 west | 5 per rail on TopMetal2 | same | `scripts/check_floorplan.tcl` |
+| Router violations | 0 | 0 | 0 | flow report |
+| Fill and density | kit's density rules | pass, Metal2 lowest at 37.46% (minimum 35%), metal fill clear of near-critical and clock nets | 37.51% | sign-off drc |
+| Static IR drop at 1.25 x peak | <= 2% per rail | 1.69% `VDD`, 1.60% `VSS` (sign-off ir passes at the workload's 157.3 mW) | same | sign-off and `scripts/current_density.py` |
+| Supply current density at 1.25 x peak | < 70% of DC limit | 61.3% worst (a TopVia1 array beside a south tap) | same | `scripts/current_density.py` |
+| Placed cells | about 31,000 (ceiling 62,000) | 51,410, from 38,422 synthesized logic cells (specification, section 12) | same | sign-off |
+| Spare cells | about 1% of logic cells | 37 of 387 used, 350 left in 43 groups | 387 | `eco/window_check.tcl` |
+| Scan chains | 8, shift and capture clean | 8 chains, 6,002 flip-flops, all 352 SRAM read register bits exact after capture | same | `scripts/scan_shift` |
+| Testbench, coverage, mutants | all pass | pass: 12 runs with the directed window probes, 99.3% lines, 98.3% branches, 29 of 30 and 19 of 20 mutants | same | sign-off of the patched copy |
+| Change against release 1.0 | no cell added, moved or removed | none; 74 nets routed again, within the goal of 74 | | sign-off frozen and goals |
+| LVS, DRC | clean | both pass, density rules included | same | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, release bars included | | sign-off |
 
-The IR-drop and current-density maps of run full-6's sign-off at 1.25 times
-the peak are in runs/ (`ir_VDD.png`, `ir_VSS.png`, `density_VDD.png`,
-`density_VSS.png`), drawn by `scripts/current_density.py`. The placed-cell
-estimate of 31,000 is exceeded, because 16 lanes is the only lane count that
-the decoder RTL builds (specification, section 12).
+The IR-drop and current-density maps at 1.25 times the peak are in runs/
+(`ir_VDD.png`, `ir_VSS.png`, `density_VDD.png`, `density_VSS.png`), drawn by
+`scripts/current_density.py` from run full-6's sign-off. Release 1.1's figures
+agree with them to 0.01 mV. The placed-cell estimate of 31,000 is exceeded,
+because 16 lanes is the only lane count that the decoder RTL builds
+(specification, section 12).
 
 Known weaknesses:
 
