@@ -344,15 +344,43 @@ foreach net {VDD VSS} {
 # Scan chains
 # -----------------------------------------------------------------------------
 
-# Loads of a net, through buffers
+# Nets of the scan enable, through buffers
+set scan_enable_nets {}
+proc enable_nets {net} {
+  lappend ::scan_enable_nets $net
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+      enable_nets [[[$pin getInst] findITerm X] getNet]
+    }
+  }
+}
+enable_nets [[$block findBTerm scan_en] getNet]
+
+# A gate passes the chain while scan_en is high when it is a buffer, a delay
+# cell or an inverter, or a NAND whose other input is the scan enable.
+proc passes_chain {pin} {
+  set master [[[$pin getInst] getMaster] getName]
+  if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+    return 1
+  }
+  if {[string match sg13g2_nand2_* $master]} {
+    foreach other [[$pin getInst] getITerms] {
+      if {$other ne $pin && [$other isInputSignal] && [$other getNet] in $::scan_enable_nets} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Loads of a net, through the gates that pass the chain
 proc loads_through_buffers {net} {
   set found {}
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} {
       continue
     }
-    set master [[$pin getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+    if {[passes_chain $pin]} {
       foreach out [[$pin getInst] getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[loads_through_buffers [$out getNet]]
