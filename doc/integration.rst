@@ -72,92 +72,130 @@ fixed numbers, however, and no derate scales them.
 2.2 Read-back
 ~~~~~~~~~~~~~
 
-``make views_check`` reads the views in ``build/views`` as the chip would, in
-one OpenROAD session per corner, and builds nothing (``VIEWS`` names another
-copy). It reads the kit's technology and cell LEF with the abstract, places
-the block 100 um inside a chip die, and checks the class, the outline, every
-pin and tap shape against the two CSV listings, and that every routing layer
-is blocked over the whole outline. It then links a chip netlist that brings
-every signal pin of the block out to a chip port of the same name, reads the
-corner's model with the SDC in ``func`` mode, and reports the worst setup and
-hold slack of each port group. The check fails on a missing view, a model or
-abstract that does not load, a pin that the model and the abstract do not
-share, and a port of a group without a constrained path. It does not hold
-the slack to a limit, since sign-off times the ports flat.
+``make eco1_views_check`` (part of ``make views_check``) reads release 1.1's
+views in ``build/eco1/views`` as the chip would, in one OpenROAD session per
+corner, and builds nothing (``ECO1_VIEWS`` names another copy). It checks the
+abstract, the pins, the taps and the blocked layers as the read-back of
+release 1.0 does. It then links a chip netlist that brings every signal pin
+of the block out to a chip port of the same name, reads the corner's late
+model with its early model as the minimum library, reads the SDC in ``func``
+mode, and reports the worst setup and hold slack of every port.
 
-The SDC's budgets count from the mean clock arrival at the block's registers,
-which the chip netlist cannot see. The check therefore counts every port delay
-from the block's clock pin plus the midpoint of the model's clock-tree arcs.
-The check's reference is thus the delay of the SDC's driving cell on the clock
-port plus that midpoint. The table below gives it beside the latency of the
-register that sign-off's budgets counted from, which also runs from the clock
-port through the driving cell. The offset is the time by which the check's
-reference comes before sign-off's.
+The SDC's budgets count from the clock arrival at the register nearest the
+mean, which the chip netlist cannot see. Sign-off counts a setup budget from
+the late arrival at that register and a hold budget from its early arrival.
+The check therefore times the sign-off layout flat at the same corner, with
+sign-off's SPEF and the committed SDC, and takes both arrivals from it. Every
+port delay at the chip port then counts from the clock's edge plus the late
+or the early arrival, so the model and the flat block see the data and the
+clock at the same times, and a difference in slack is the model's own.
+Release 1.0's read-back counted from the clock pin plus the midpoint of the
+model's clock-tree arcs instead. For ``clk`` at the slow corner that
+reference lay about 0.23 ns before the late arrival, so it read the setup of
+every input on ``clk`` that much better than sign-off counts it.
 
-==========  ======  ================  ============  ==========  ============  ==========
-Clock       Corner  Tree arcs ns      Midpoint ns   Drive ns    Sign-off ns   Offset ns
-==========  ======  ================  ============  ==========  ============  ==========
-clk         slow    1.813 to 2.130    1.972         0.029       2.123         0.122
-clk         typ     1.164 to 1.405    1.285         0.020       1.366         0.062
-clk         fast    0.802 to 0.993    0.898         0.014       0.941         0.029
-ring_clk    slow    0.453 to 0.476    0.465         0.092       0.610         0.053
-ring_clk    typ     0.292 to 0.316    0.304         0.056       0.384         0.024
-ring_clk    fast    0.200 to 0.224    0.212         0.036       0.253         0.005
-==========  ======  ================  ============  ==========  ============  ==========
+The table below gives release 1.1's tree arcs in the model and the two
+arrivals at sign-off's reference register, counted from the clock's edge at
+the port with the SDC's driving cell. Sign-off's listed latency is their
+mean. The chip's budgets at the block's ports count from the same arrivals.
+
+==========  ======  ================  =========  =========  ===========
+Clock       Corner  Tree arcs ns      Early ns   Late ns    Sign-off ns
+==========  ======  ================  =========  =========  ===========
+clk         slow    1.813 to 2.137    2.017      2.230      2.123
+clk         typ     1.164 to 1.407    1.298      1.435      1.366
+clk         fast    0.802 to 0.994    0.894      0.988      0.941
+ring_clk    slow    0.453 to 0.476    0.579      0.640      0.610
+ring_clk    typ     0.292 to 0.316    0.364      0.403      0.384
+ring_clk    fast    0.200 to 0.224    0.240      0.265      0.253
+==========  ======  ================  =========  =========  ===========
+
+2.3 Port Margins
+~~~~~~~~~~~~~~~~
+
+As the model writer writes them, without derates and with the clock entering
+at an ideal transition, the models read better than flat at the inputs and
+in output setup. ``make eco1_views`` therefore reads each model back as above
+as soon as it is written, times the sign-off layout flat, and gives every
+port a setup and a hold margin. The margin is the amount by which the
+written model read better than flat, plus 5 ps, rounded up to whole ps. A
+port that already reads worse by 5 ps or more keeps its written value.
+
+An input's margins are added to its setup and hold constraints. An output has
+one clock-to-output arc, which a timer uses for both checks, so each corner
+comes as two models that hold the same input margins.
+
+=============================  ===============================================
+File                           Clock-to-output arcs
+=============================  ===============================================
+csd_decoder_CORNER.lib         late model, raised by the setup margin
+csd_decoder_CORNER_early.lib   early model, lowered by the hold margin over
+                               the SDC's early derate of 0.95
+=============================  ===============================================
+
+The chip must read the early model as the minimum library of its corner
+(``read_liberty -min`` in OpenSTA). With the late model alone the outputs read
+hold up to 8 ps better than flat. ``csd_decoder_margins.csv`` lists every
+port's margins with the slack of the written model and of the flat block.
+
+The margins are measured on the layout that the models describe, so every
+port reads no better than flat by construction, and the check confirms it.
+The check fails when any port or port group reads better than flat, when a
+group reads better than the figure that sign-off lists, when the flat timing
+does not reproduce sign-off's output figures within 1 ps, or when its
+reference register is not sign-off's. Release 1.0's models, read the same way
+on run full-7's database, fail it at 33 of the 42 group figures.
 
 The next table gives the worst slack in ns of each port group in ``func``,
-read back from the models and taken from sign-off's flat timing of the same
-layout. The ``dec_*`` outputs are ``dec_valid``, ``dec_data``, ``dec_last``
-and ``dec_err``.
+read back from release 1.1's models and taken from the flat block, with the
+largest margin that a port of the group received. The ``dec_*`` outputs are
+``dec_valid``, ``dec_data``, ``dec_last`` and ``dec_err``. Every flat figure
+equals the one that sign-off lists.
 
-======  ==============  =====  ===========  ==============  ==========  =============
-Corner  Group           Ports  Model setup  Sign-off setup  Model hold  Sign-off hold
-======  ==============  =====  ===========  ==============  ==========  =============
-slow    ``smp_*`` in    26     2.924        2.533           0.566       0.438
-slow    ``dec_ready``   1      0.932        0.498           0.835       0.695
-slow    ``dec_*`` out   35     1.368        1.563           0.480       0.491
-slow    ``ring_in_*``   9      14.252       14.131          0.610       0.552
-slow    ``ring_out_*``  9      14.536       14.559          0.692       0.714
-slow    ``scan_in``     8      1.619        1.189           0.732       0.604
-slow    ``scan_out``    8      1.259        1.454           0.643       0.666
-typ     ``smp_*`` in    26     3.562        3.330           0.349       0.256
-typ     ``dec_ready``   1      1.952        1.690           0.478       0.374
-typ     ``dec_*`` out   35     2.217        2.330           0.296       0.316
-typ     ``ring_in_*``   9      14.824       14.751          0.345       0.306
-typ     ``ring_out_*``  9      14.994       15.009          0.388       0.404
-typ     ``scan_in``     8      2.453        2.196           0.433       0.338
-typ     ``scan_out``    8      2.280        2.393           0.362       0.378
-fast    ``smp_*`` in    26     3.922        3.776           0.216       0.142
-fast    ``dec_ready``   1      2.530        2.363           0.272       0.190
-fast    ``dec_*`` out   35     2.697        2.765           0.189       0.212
-fast    ``ring_in_*``   9      15.122       15.076          0.195       0.166
-fast    ``ring_out_*``  9      15.246       15.254          0.226       0.238
-fast    ``scan_in``     8      2.922        2.758           0.260       0.195
-fast    ``scan_out``    8      2.848        2.917           0.210       0.222
-======  ==============  =====  ===========  ==============  ==========  =============
+======  ==============  =====  ===========  ==========  ======  ==========  =========  ======
+Corner  Group           Ports  Model setup  Flat setup  Margin  Model hold  Flat hold  Margin
+======  ==============  =====  ===========  ==========  ======  ==========  =========  ======
+slow    ``smp_*`` in    26     2.527        2.533       0.168   0.434       0.439      0.189
+slow    ``dec_ready``   1      0.484        0.489       0.211   0.691       0.697      0.165
+slow    ``dec_*`` out   35     1.555        1.563       0.039   0.462       0.492      0.000
+slow    ``ring_in_*``   9      14.125       14.131      0.041   0.547       0.552      0.121
+slow    ``ring_out_*``  9      14.551       14.559      0.067   0.659       0.714      0.000
+slow    ``scan_in``     8      1.174        1.179       0.207   0.599       0.605      0.225
+slow    ``scan_out``    8      1.448        1.455       0.067   0.610       0.666      0.000
+typ     ``smp_*`` in    26     3.324        3.329       0.107   0.250       0.256      0.118
+typ     ``dec_ready``   1      1.679        1.685       0.138   0.369       0.375      0.106
+typ     ``dec_*`` out   35     2.323        2.330       0.024   0.301       0.317      0.000
+typ     ``ring_in_*``   9      14.746       14.751      0.032   0.301       0.306      0.071
+typ     ``ring_out_*``  9      15.002       15.009      0.037   0.375       0.404      0.000
+typ     ``scan_in``     8      2.184        2.190       0.133   0.333       0.339      0.141
+typ     ``scan_out``    8      2.386        2.393       0.037   0.349       0.378      0.000
+fast    ``smp_*`` in    26     3.770        3.776       0.074   0.137       0.142      0.079
+fast    ``dec_ready``   1      2.355        2.361       0.095   0.184       0.190      0.073
+fast    ``dec_*`` out   35     2.760        2.765       0.014   0.205       0.213      0.000
+fast    ``ring_in_*``   9      15.071       15.076      0.029   0.161       0.166      0.041
+fast    ``ring_out_*``  9      15.248       15.254      0.019   0.226       0.238      0.000
+fast    ``scan_in``     8      2.750        2.755       0.092   0.190       0.196      0.095
+fast    ``scan_out``    8      2.911        2.917       0.019   0.210       0.222      0.000
+======  ==============  =====  ===========  ==========  ======  ==========  =========  ======
 
-At the inputs the models are optimistic. Setup reads up to 0.43 ns better than
-flat at the slow corner (``dec_ready`` and ``scan_in``), 0.26 ns at typ and
-0.17 ns at fast, and hold up to 0.14 ns better (``dec_ready`` at slow). Two
-causes add. The input checks hold no on-chip variation (section 2.1), and
-the offset above moves every input budget later. At the outputs the offset
-makes setup up to 0.20 ns pessimistic, and hold agrees within 0.03 ns. When
-the chip times against the models, it should therefore keep the setup and
-hold differences above as margin at the block's inputs, or time the block
-flat from its netlist and SPEF.
+Every input group, in setup and in hold, and every output group in setup
+reads 5 to 8 ps worse than flat. Output hold needed no margin and reads 8 to
+56 ps worse, most at ``ring_out_*`` and ``scan_out`` at the slow corner.
 
-In run full-3, timed on the unscaled extraction instead, the slow model read
-input setup a further 0.06 to 0.13 ns better and the fast model read input
-hold up to 0.02 ns better.
+The margins hold for what sign-off assumed: the SDC's ``sg13g2_buf_4``
+driving cells and 20 fF loads, its 5% derates, and ``func`` mode. The model's
+checks and arcs are scalars, so a clock or data transition at the chip that
+differs from the driving cell's is not followed. The groups leave out
+``rst_n`` and ``ring_rst_n``, whose 8.0 ns bound ignores clock latency, which
+the model's check against ``clk`` cannot express, and ``test_mode`` and
+``scan_en``, which ``func`` holds by case analysis. The ``scan`` mode is not
+modelled.
 
-Sign-off's figures are taken from its list of the worst path at each
-endpoint. An input's path is missing from that list where a worse path ends
-at the same register, so the figure of an input group is the worst listed one
-and can lie above the true worst.
-
-The figures in this section are from run full-6. ``make port_table`` writes
-both tables from the saved output of ``make views_check`` and sign-off's
-timing.
+The figures in this section are from ``make views`` and ``make views_check``
+on run full-8, and ``make eco1_port_table`` wrote both tables from the saved
+output of the check. Release 1.0's views and their read-back are as released
+(``make views`` writes them to ``build/views``), and the chip should not
+time against them without margins of the size above.
 
 3. Outline
 ----------

@@ -134,25 +134,28 @@ Known weaknesses:
 - The scan simulation has no timing and tries one capture pattern. At that
   capture all 129 flip-flops of the `ring_clk` chain hold the same bit, so
   the capture tests the ring domain with a constant pattern.
-- A ring window read of the half in decode is not held back when its
-  posterior port slot falls in the cycle right after the decoder's read of
-  the same word. The window check reads the pending write-back flags as they
-  stood one cycle earlier, before that read set its flag, so the window read
-  returns the word as it was before that read's update. From 2 cycles after
-  the decoder's read until the write-back, a window read waits and returns
-  the updated word, as the interface specification (section 8) requires.
-  Decoder reads are not affected, because their check includes the flag set
-  in the same cycle and no word is read again within 38 reads. A directed
-  scratch simulation showed it, and the bench's probes aim 2 to 14 cycles
-  after the read, so they do not cover it. The RTL is frozen for this
-  release, and the fix (the window check to include the flag set in the same
-  cycle) is left to the next one (doc/integration.rst, section 12).
+- Release 1.1 keeps every wire of the nets that its change does not
+  connect, the 13 clock trunk nets included, except 10 neighbours that the
+  detailed router moved to clear its last violations beside the new wires.
+  Holding them as well left violations that the router could not clear
+  (runs/eco1.rst, section 5).
+- Four spare gates of release 1.1 serve only as gate area against the
+  antenna rule on three long nets, with their outputs open, because diodes
+  would add cells. The directed window probes rest on the synchronizer taking
+  a request edge at least 1.0 ns from a `clk` edge at the next edge, which
+  the specification does not state.
+- Release 1.1's models hold margins measured against flat sign-off under
+  sign-off's own drivers, loads and derates, and the chip must read the early
+  model of each corner as its minimum library (doc/integration.rst,
+  section 2.3). Release 1.0's models read up to 0.2 ns better than flat at
+  the inputs and should not be used without such margins.
 - The fill is in the GDS only, so the timing sign-off does not see its
   coupling. `make fill_coupling` bounds it with the tiles grounded, which
-  reads the worst setup path at the slow corner at +0.238 ns, against
-  +0.275 ns without fill. Real fill floats and adds less, but how much less
-  was not measured, because no extractor available to the flow models
-  floating fill (doc/integration.rst, section 11).
+  reads the worst setup path at the slow corner at +0.186 ns for release 1.1
+  (+0.238 ns for 1.0), against +0.220 ns without fill. Real fill floats and
+  adds less, but how much less was not measured, because no extractor
+  available to the flow models floating fill (doc/integration.rst,
+  section 11).
 
 ## Use
 
@@ -161,10 +164,10 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/csd_decoder.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement, the floorplan and scan target check, and
-`signoff run --early` on the placed database. A clean clone of 271b2b6 passed
-it in 622 s at the default 8 threads, with an empty HOME, while a build
-shared the machine.
+release 1.1's bench on the patched copy
+(`signoff run signoff/csd_decoder_eco1.toml --only lock,design,bench`), the
+flow through global placement, the floorplan and scan target check, and
+`signoff run --early` on the placed database. «CI_TIME»
 
 Other targets, all writing to `build/`:
 
@@ -173,9 +176,13 @@ Other targets, all writing to `build/`:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow's stages, each from the database that the one before saved |
 | `make eco` | the repair stage on the routed database: buffers at the driver of every net inside the 5% slew and capacitance margin, keeps the wires of unchanged nets and routes only new and changed ones |
 | `make fill` | Activ, GatPoly, metal and top-metal fill by the kit's fill rules, clear of the SRAMs and their keep-outs, with metal fill clear of near-critical and clock nets |
-| `make signoff` | the full sign-off in both modes with `--record`, then the project's own scripts |
-| `make release` | the release bars, after `make signoff`, into `build/signoff/release` |
-| `make views`, `make views_check` | the hand-off views (GDS, LEF abstract, netlist, SPEF, SDC, one Liberty model per corner, pin order and supply taps as CSV) and their read-back at every corner (doc/integration.rst) |
+| `make eco1_sources`, `eco1_synth` | the patched copy of the RTL and bench in `build/eco1/src`, and its synthesis for sign-off's equivalence |
+| `make eco1` | release 1.1's change on release 1.0's database: the window check from placed spares, routed with every other wire kept, in up to three rounds against the antenna rule |
+| `make eco1_fill` | release 1.0's fill, redone within 8 um of the changed wires and guard shapes |
+| `make signoff` | both releases signed off side by side in both modes with `--record`, then the project's own scripts on both blocks |
+| `make release` | the release bars of both, after `make signoff`, into `build/signoff/release` and `release_eco1` |
+| `make views`, `make views_check` | the hand-off views of both releases (GDS, LEF abstract, netlist, SPEF, SDC, Liberty models per corner, pin order and supply taps as CSV; release 1.1 in `build/eco1/views` with early models and port margins) and their read-back at every corner (doc/integration.rst) |
+| `make eco1_port_table` | the integration notes' clock and port group tables of release 1.1 from its read-back |
 | `make electrical_margin` | the slew and capacitance margin of every pin in sign-off's reading, in every mode and corner, failing under 5% |
 | `make fill_coupling` | the worst paths with the GDS's metal fill extracted as grounded tiles, against no fill |
 | `make port_table` | the integration notes' clock and port group tables from the read-back and sign-off's timing |
@@ -203,5 +210,6 @@ PDK (`$PDK_ROOT/ihp-sg13g2`).
 | `tools/` | generators of code tables and test cases |
 | `tests/cases/` | generated test inputs |
 | `flow/` | constraints and the Tcl flow |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | release 1.1's RTL and bench patch and its change, route, fill and view scripts |
+| `signoff/` | sign-off configurations of both releases and the locked limits |
 | `runs/` | run table and run records |
