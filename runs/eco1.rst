@@ -281,7 +281,21 @@ bound of 74. The project's scripts passed on both blocks::
     SCAN SHIFT PASS: 8 chains, 6002 flip-flops, up to 871 cycles, capture loaded 2953 off the shift path, 352 SRAM read register bits exact, 871 unload cycles, seed 1, 88 s
     FLOORPLAN CHECK PASSED
 
-RELEASE_LINES
+Commit 40ec7fc lets the floorplan check's chain tracer pass the change's
+NAND gate with ``scan_en``, at which it had stopped on chain 4 of release
+1.1 (309 of 839 flops), and the same checkout ran ``make signoff`` again at
+that commit, «RERUN». ``make release NUM_CORES=8``, run after the first
+``make signoff``, applied the release bars to both levels::
+
+    SIGNOFF PASS csd_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS csd_decoder_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``make views`` wrote both releases' views, and ``make views_check`` read
+them back at every corner. Release 1.1's read-back gave::
+
+    MODEL PASS: every port of 7 groups reads no better than flat at slow, typ, fast
+
+with the table of the integration notes (section 2.3).
 
 9. Against Release 1.0
 ----------------------

@@ -81,3 +81,13 @@ full-4 (full_run4.rst), where sign-off's drc reads the repaired block.
 Trial 2 is the stage from commit 92b30a2 on. The clock trunk nets are the
 exception to the kept wires, with the reason above, and a metal-only change
 will route them again too.
+
+4. Cause Found Later
+--------------------
+
+The window check change of release 1.1 found why the router rewrites these
+nets: it reads a kept wire without its non-default rule, at the default
+width, and reports spacing faults at the trunks' jogs that are not in the
+drawn metal (runs/eco1.rst, section 5). That change holds the trunks as
+special wires while it routes, and keeps them. The repair stage of release
+1.0 is unchanged and still routes them again.

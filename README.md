@@ -44,9 +44,21 @@ cloned commit 2c16463 into an empty build folder and built release 1.0 with
 those of release 1.0's runs full-6 and full-7. The same checkout then moved
 to commit 26fff8f, which changes no input of release 1.0's stages, and
 `make signoff NUM_CORES=8` applied the change, signed off both levels side
-by side and ran the project's scripts on both. «RELEASE_STEP» They gave:
+by side and ran the project's scripts on both. Every script passed but the
+floorplan check on release 1.1, whose chain tracer stopped at the change's
+scan-input gate. Commit 40ec7fc lets the tracer pass a NAND gate with
+`scan_en`, and the same checkout, moved to it, ran `make signoff NUM_CORES=6`
+again, «RERUN». `make release NUM_CORES=8`, run after the first
+`make signoff`, applied the release bars to both, and `make views` and
+`make views_check` wrote and read back both releases' views. They gave:
 
-«VERDICTS»
+    make signoff:  SIGNOFF PASS csd_decoder: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+                   SIGNOFF PASS csd_decoder_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    make release:  SIGNOFF PASS csd_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                   SIGNOFF PASS csd_decoder_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The sign-off verdicts and excerpts of both levels are in runs/eco1.rst,
+section 8, and `runs/signoff.csv` holds both levels' recorded figures.
 
 Release 1.0 stays buildable as released: its RTL, bench and flow scripts are
 unchanged, and `make signoff` signs it off again in every run.
