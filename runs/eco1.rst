@@ -53,8 +53,8 @@ against the clean frame's model values. At offset 0 the access takes the
 read's own slot and the read follows, so the old word is expected. From 1 on
 the word has a write-back pending, and the updated word is expected.
 
-On release 1.0's RTL with the new bench, sign-off's bench check failed at
-offset 1 alone::
+With the patch's bench hunks alone applied to a copy of release 1.0's RTL,
+``signoff run --only design,bench`` failed at offset 1 alone::
 
     window probe: offset 0, quarter 0x0fc reads 0x567f8153, expected 0x567f8153 (old)
     window probe: offset 1, read 407 of word 0x72 due in cycle 111812, slot 111813
@@ -173,8 +173,19 @@ access point is not found`` with the 1,533 clock nets, a crash with every
 net held). The fix holds only the 13 nets with the rule, which passed in
 every trial and in this change.
 
+In run full-8 the change routed 64 nets again: the 33 new nets of its spare
+gates, the 18 design nets that it reads (the candidate and window words, the
+inverted grant, the half mismatch, ``scan_en``'s buffered net and the chain
+net into ``win_checked``), and the 13 tie nets of the spares that it took.
+The antenna loads joined three of these nets. Its signal wire grew from 3,072,849
+to 3,085,833 um, by 12,984 um, as ``eco/net_changes.py`` reads the DEF of
+both releases.
+
 The router also moves plain neighbours when it clears its last violations
-beside the new wires. A trial that held the 8 neighbours of the first round
+beside the new wires. In run full-8 these were ``_19975_``, ``_31950_``,
+``net13052``, ``net13902``, ``net6531``, ``spare_19_high``,
+``u_ldpc.posterior_read[94]``, ``u_ldpc.u_pipeline.drain_select[3]``,
+``u_ldpc.u_sequencer.slot_last`` and ``u_ldpc.u_tracker.pending[88]``. A trial that held the 8 neighbours of the first round
 as well left 6 violations that the router could not clear, and its later
 iterations then moved 375 other nets, so the stage lists such neighbours
 instead of holding them (``window_net_changes.log``).

@@ -179,7 +179,9 @@ It runs `signoff run signoff/csd_decoder.toml --only lock,design,bench,coverage,
 release 1.1's bench on the patched copy
 (`signoff run signoff/csd_decoder_eco1.toml --only lock,design,bench`), the
 flow through global placement, the floorplan and scan target check, and
-`signoff run --early` on the placed database. «CI_TIME»
+`signoff run --early` on the placed database. A clean clone of c836425
+passed it in 779 s at the default 8 threads, with an empty HOME, while run
+full-8's sign-off shared the machine.
 
 Other targets, all writing to `build/`:
 
