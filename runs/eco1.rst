@@ -284,18 +284,30 @@ release 1.0's database, equivalence passed against the patched RTL as
 synthesized, and gate-level simulation passed every run, the directed probes
 included, on that netlist and on the change's final netlist. Its goals were
 met: 0 cells added, moved or removed, and 74 nets routed again against a
-bound of 74. The project's scripts passed on both blocks::
+bound of 74. The project's scripts passed on release 1.0's block, and on
+release 1.1's but for the floorplan check::
 
     CLOCK PASS slow: clk insertion 2.305 ns (limit 3.0), skew 0.340 ns (limit 0.6)
     MARGIN PASS func slow  slew        169790 pins, worst spare_13_nor2_1/B 2.1575 of 2.5074, margin 14.0% (at least 5%)
     VDD drop at 1.25 x: worst 20.31 mV (1.69% of 1.2 V) at (2019.36, 1372.14)
     SCAN SHIFT PASS: 8 chains, 6002 flip-flops, up to 871 cycles, capture loaded 2953 off the shift path, 352 SRAM read register bits exact, 871 unload cycles, seed 1, 88 s
-    FLOORPLAN CHECK PASSED
+    FAIL scan/chain_4           309 flops on clk, 0 on another clock, ends at nothing after u_ldpc.u_arbiter.win_held_addr\[9\]$_DFFE_PP_
+    FLOORPLAN CHECK FAILED
+
+The scan shift simulation shifted every chain of release 1.1 through, so the
+chain was whole, and the failure was the check's own.
 
 Commit 40ec7fc lets the floorplan check's chain tracer pass the change's
 NAND gate with ``scan_en``, at which it had stopped on chain 4 of release
 1.1 (309 of 839 flops), and the same checkout ran ``make signoff`` again at
-that commit, «RERUN». ``make release NUM_CORES=8``, run after the first
+that commit. It exited 0 with ``SIGNOFF PASS`` at both levels, the same
+recorded figures in ``runs/signoff.csv``, and every script passing on both
+blocks, the floorplan check of release 1.1 included::
+
+    PASS scan/chain_4           839 flops on clk, 0 on another clock, ends at scan_out[4] after u_metrics.u_writer.entry\[292\]$_DFFE_PN0P_
+    FLOORPLAN CHECK PASSED
+
+The release bars ran after the first ``make signoff``. ``make release NUM_CORES=8``, run after the first
 ``make signoff``, applied the release bars to both levels::
 
     SIGNOFF PASS csd_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -48,7 +48,8 @@ by side and ran the project's scripts on both. Every script passed but the
 floorplan check on release 1.1, whose chain tracer stopped at the change's
 scan-input gate. Commit 40ec7fc lets the tracer pass a NAND gate with
 `scan_en`, and the same checkout, moved to it, ran `make signoff NUM_CORES=6`
-again, «RERUN». `make release NUM_CORES=8`, run after the first
+again, which exited 0 with `SIGNOFF PASS` at both levels, the same
+recorded figures and every script passing on both blocks. `make release NUM_CORES=8`, run after the first
 `make signoff`, applied the release bars to both, and `make views` and
 `make views_check` wrote and read back both releases' views. They gave:
 
@@ -60,8 +61,11 @@ again, «RERUN». `make release NUM_CORES=8`, run after the first
 The sign-off verdicts and excerpts of both levels are in runs/eco1.rst,
 section 8, and `runs/signoff.csv` holds both levels' recorded figures.
 
-Release 1.0 stays buildable as released: its RTL, bench and flow scripts are
-unchanged, and `make signoff` signs it off again in every run.
+Release 1.1 is the block of run full-8 at commit 40ec7fc. The commits after
+it add the run's records and figures and change no input of the build.
+Release 1.0 stays buildable as released: its RTL, bench and stage scripts
+are unchanged, `make` rebuilds its database byte for byte, and
+`make signoff` signs it off again beside release 1.1.
 
 ## Release 1.0
 
