@@ -527,17 +527,20 @@ mode and the resets are bounded by a maximum delay rather than a budget.
 14. Release 1.1 Figures
 -----------------------
 
-The change moved the figures below. Every other figure of sections 3 to 11
-is the same in run full-8's sign-off and scripts for both releases.
+The change moved the figures below. The other metal densities of section
+11 fell by 0.04 to 0.06 points, and every other figure of sections 3 to 11
+is the same in run full-8's sign-off and scripts to its last stated digit.
 
 =================================  ============  ============
 Figure                             Release 1.0   Release 1.1
 =================================  ============  ============
 Worst setup, ``func``, slow        +0.275 ns     +0.220 ns
 Worst hold, ``func``, fast         +0.057 ns     +0.056 ns
-``clk`` insertion, slow            2.298 ns      2.305 ns
+``clk`` mean latency, slow         2.228 ns      2.229 ns
+``clk`` maximum latency, slow      2.298 ns      2.305 ns
 ``clk`` skew, slow                 0.332 ns      0.340 ns
-``clk`` mean arrival, slow         2.123 ns      2.123 ns
+``clk`` maximum latency, fast      1.064 ns      1.065 ns
+``clk`` skew, fast                 0.200 ns      0.201 ns
 Lowest metal density (Metal2)      37.51%        37.46%
 Worst setup with grounded fill     +0.238 ns     +0.186 ns
 Free spare gates and flip-flops    387           350
