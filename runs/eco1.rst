@@ -155,18 +155,18 @@ guides, detaches its wire and shows the router its drawn shapes as special
 wires, and afterwards puts the wire and the guides back. The table gives the
 trials on copies of release 1.0's databases at 4 threads.
 
-=====  ==========================================  ========  ======================  ===========================
-Trial  Change                                      Held      Violations by iteration Nets with the rule
-=====  ==========================================  ========  ======================  ===========================
-A      one signal net far from the trunks          none      12, 12, 12, then 0      all 13 written again, 6
-                                                                                     routed again
-D      as A                                        13 nets   0 from the first        13 identical
-E      10 signal nets 0.54 um beside the trunks    13 nets   33, then 0              13 identical
-F      release 1.0's repair stage                  13 nets   77, 9, 10, then 0       13 identical to the routed
-                                                                                     block before repair
-H      as F                                        1,533     87, 13, then            not written
+=====  ==========================================  ========  =======================  ===========================
+Trial  Change                                      Held      Violations by iteration  Nets with the rule
+=====  ==========================================  ========  =======================  ===========================
+A      one signal net far from the trunks          none      12, 12, 12, then 0       all 13 written again, 6
+                                                                                      routed again
+D      as A                                        13 nets   0 from the first         13 identical
+E      10 signal nets 0.54 um beside the trunks    13 nets   33, then 0               13 identical
+F      release 1.0's repair stage                  13 nets   77, 9, 10, then 0        13 identical to the routed
+                                                                                      block before repair
+H      as F                                        1,533     87, 13, then             not written
                                                    nets      DRT-0300
-=====  ==========================================  ========  ======================  ===========================
+=====  ==========================================  ========  =======================  ===========================
 
 Holding many more nets stopped the router (``[ERROR DRT-0300] Preferred
 access point is not found`` with the 1,533 clock nets, a crash with every
@@ -177,18 +177,19 @@ In run full-8 the change routed 64 nets again: the 33 new nets of its spare
 gates, the 18 design nets that it reads (the candidate and window words, the
 inverted grant, the half mismatch, ``scan_en``'s buffered net and the chain
 net into ``win_checked``), and the 13 tie nets of the spares that it took.
-The antenna loads joined three of these nets. Its signal wire grew from 3,072,849
-to 3,085,833 um, by 12,984 um, as ``eco/net_changes.py`` reads the DEF of
-both releases.
+The antenna loads joined three of these nets. Its signal wire grew from
+3,072,849 to 3,085,833 um, by 12,984 um, as ``eco/net_changes.py`` reads the
+DEF of both releases.
 
 The router also moves plain neighbours when it clears its last violations
 beside the new wires. In run full-8 these were ``_19975_``, ``_31950_``,
 ``net13052``, ``net13902``, ``net6531``, ``spare_19_high``,
 ``u_ldpc.posterior_read[94]``, ``u_ldpc.u_pipeline.drain_select[3]``,
-``u_ldpc.u_sequencer.slot_last`` and ``u_ldpc.u_tracker.pending[88]``. A trial that held the 8 neighbours of the first round
-as well left 6 violations that the router could not clear, and its later
-iterations then moved 375 other nets, so the stage lists such neighbours
-instead of holding them (``window_net_changes.log``).
+``u_ldpc.u_sequencer.slot_last`` and ``u_ldpc.u_tracker.pending[88]``. A
+trial that held the 8 neighbours of the first round as well left 6 violations
+that the router could not clear, and its later iterations then moved 375
+other nets, so the stage lists such neighbours instead of holding them
+(``window_net_changes.log``).
 
 Antenna diodes would add cells. A route that breaks the antenna rule on a
 changed net is therefore done again, and the net takes the inputs of free
@@ -326,31 +327,31 @@ with the table of the integration notes (section 2.3).
 The table compares release 1.1's block with release 1.0's, both from run
 full-8's sign-off and scripts. Slack is in ns.
 
-==============================  ===========  ===========
-Figure                          Release 1.0  Release 1.1
-==============================  ===========  ===========
-Setup, ``func``, slow           +0.275       +0.220
-Setup, ``func``, typ            +1.690       +1.685
-Setup, ``func``, fast           +2.363       +2.361
-Setup, ``scan``, slow           +1.882       +1.858
-Setup, ``scan``, typ            +4.393       +4.379
-Setup, ``scan``, fast           +5.821       +5.813
-Hold, ``func``, slow            +0.308       +0.310
-Hold, ``func``, typ             +0.178       +0.177
-Hold, ``func``, fast            +0.057       +0.056
-Hold, ``scan``, slow            +0.388       +0.387
-Hold, ``scan``, typ             +0.178       +0.177
-Hold, ``scan``, fast            +0.072       +0.071
-Nets routed again               none         74
-Spare gates and flip-flops      387 free     37 used, 350 free
-Signal wire                     3,072,849 um 3,085,833 um
-Vias                            352,307      352,555
-Lowest metal density            37.51%       37.46% (Metal2)
-IR drop at the workload         1.354%       1.354%
-IR drop at 1.25 x, ``VDD``      1.69%        1.69%
-Power at the workload           157.27 mW    157.33 mW
-Clock skew, slow                0.332 ns     0.340 ns
-==============================  ===========  ===========
+==============================  ==============  =================
+Figure                          Release 1.0     Release 1.1
+==============================  ==============  =================
+Setup, ``func``, slow           +0.275          +0.220
+Setup, ``func``, typ            +1.690          +1.685
+Setup, ``func``, fast           +2.363          +2.361
+Setup, ``scan``, slow           +1.882          +1.858
+Setup, ``scan``, typ            +4.393          +4.379
+Setup, ``scan``, fast           +5.821          +5.813
+Hold, ``func``, slow            +0.308          +0.310
+Hold, ``func``, typ             +0.178          +0.177
+Hold, ``func``, fast            +0.057          +0.056
+Hold, ``scan``, slow            +0.388          +0.387
+Hold, ``scan``, typ             +0.178          +0.177
+Hold, ``scan``, fast            +0.072          +0.071
+Nets routed again               none            74
+Spare gates and flip-flops      387 free        37 used, 350 free
+Signal wire                     3,072,849 um    3,085,833 um
+Vias                            352,307         352,555
+Lowest metal density            37.51%          37.46% (Metal2)
+IR drop at the workload         1.354%          1.354%
+IR drop at 1.25 x, ``VDD``      1.69%           1.69%
+Power at the workload           157.27 mW       157.33 mW
+Clock skew, slow                0.332 ns        0.340 ns
+==============================  ==============  =================
 
 10. Not Checked
 ---------------
