@@ -5,12 +5,12 @@
 ECO1_SOURCES := build/eco1/src
 ECO1_RESULTS := $(BUILD)/results/ihp-sg13g2/csd_decoder/eco1
 ECO1_REPORTS := $(BUILD)/reports/ihp-sg13g2/csd_decoder/eco1
-ECO1_LOGS    := $(BUILD)/logs/ihp-sg13g2/csd_decoder/eco1
 ECO1_SIGNOFF ?= signoff/csd_decoder_eco1.toml
 
-ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=eco1 \
-              DESIGN_JSON=$(CURDIR)/$(ECO1_SOURCES)/design.json NUM_CORES=$(NUM_CORES)
+# The flow's own variant, which reads the patched design file for synthesis.
+# The last DESIGN_JSON on the command line is the one that counts.
+ECO1_LAYOUT_ORFS = $(ORFS) FLOW_VARIANT=eco1
+ECO1_ORFS        = $(ECO1_LAYOUT_ORFS) DESIGN_JSON=$(CURDIR)/$(ECO1_SOURCES)/design.json
 
 .PHONY: eco1_sources eco1_synth
 
@@ -47,11 +47,8 @@ $(STAMPS)/eco1_synth.done: $(STAMPS)/eco1_sources.done $(STAMPS)/synth.sum
 # a session without global routes. A route that breaks the antenna rule on
 # a changed net is done again with spare gate area added at the broken gate,
 # in three rounds at most.
-ECO1_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-                     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=eco1 \
-                     DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES)
-
-ECO1_INPUTS := eco/window_check.tcl eco/window_route.tcl
+ECO1_INPUTS := eco/window_check.tcl eco/window_route.tcl eco/held_wires.tcl eco/net_changes.py \
+               flow/eco_timing.tcl flow/parasitics.tcl
 
 .PHONY: eco1
 

@@ -62,7 +62,11 @@ The sign-off verdicts and excerpts of both levels are in runs/eco1.rst,
 section 8, and `runs/signoff.csv` holds both levels' recorded figures.
 
 Release 1.1 is the block of run full-8 at commit 40ec7fc. The commits after
-it add the run's records and figures and change no input of the build.
+it add the run's records and figures, and one adds the held-wire and net
+comparison scripts to the change stage's hashed inputs, which it had left
+out. A build folder of run full-8 therefore redoes that stage, which gave the
+same netlist and DEF routing as run full-8 when it was redone in a separate
+folder.
 Release 1.0 stays buildable as released: its RTL, bench and stage scripts
 are unchanged, `make` rebuilds its database byte for byte, and
 `make signoff` signs it off again beside release 1.1.
