@@ -221,3 +221,4 @@ include flow/views.mk
 include flow/scripts.mk
 include eco/eco1.mk
 include eco/views.mk
+-include flow/lp/lp.mk
