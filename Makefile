@@ -25,7 +25,7 @@ OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_CO
 
 ROUTING_LAYERS := $(shell sed -n 's/^export \(M[A-Z]*_ROUTING_LAYER\) *= *\(.*\)/\1=\2/p' flow/floorplan.mk)
 
-.PHONY: synth floorplan place cts route final eco fill signoff release ci FORCE
+.PHONY: synth floorplan place cts route final eco fill signoff signoff_inputs release_script_checks release ci FORCE
 
 # -----------------------------------------------------------------------------
 # Stage inputs
@@ -174,18 +174,43 @@ $(STAMPS)/fill.done: $(STAMPS)/fill.sum $(STAMPS)/eco.done
 # reads the ir output of the sign-off run before it. The run records its main
 # figures in runs/signoff.csv, which is committed with the run's record.
 #
-# Release 1.0 and the window check ECO on it are signed off side by side, each
-# into its own log, and the scripts then run on both blocks.
+# Releases 1.0 and 1.1 are built in one chain and the revision 1.2 in
+# another, side by side, each at its own pinned thread count. The three
+# levels are then signed off side by side, each into its own log, and the
+# scripts run on all three blocks.
 FLOORPLAN_CONFIG := flow/config.mk flow/floorplan.mk flow/place.mk
+SIGNOFF_JOBS     ?= 5
 
-signoff: $(STAMPS)/fill.done $(STAMPS)/eco1_fill.done $(STAMPS)/eco1_synth.done
+RELEASE_TARGETS  := $(STAMPS)/fill.done $(STAMPS)/eco1_fill.done $(STAMPS)/eco1_synth.done
+REVISION_TARGETS := $(STAMPS)/lp_fill.done $(STAMPS)/lp_synth.done
+
+signoff_inputs:
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF) -j $(NUM_CORES) --record > build/signoff/csd_decoder.log 2>&1 & base=$$!; \
-	signoff run $(ECO1_SIGNOFF) -j $(NUM_CORES) --record > build/signoff/csd_decoder_eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory $(RELEASE_TARGETS) > build/signoff/build_releases.log 2>&1 & releases=$$!; \
+	$(MAKE) --no-print-directory $(REVISION_TARGETS) > build/signoff/build_revision.log 2>&1 & revision=$$!; \
+	wait $$releases || { status=1; tail -n 40 build/signoff/build_releases.log; }; \
+	wait $$revision || { status=1; tail -n 40 build/signoff/build_revision.log; }; \
+	exit $$status
+
+signoff: signoff_inputs
+	status=0; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --record > build/signoff/csd_decoder.log 2>&1 & base=$$!; \
+	signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) --record > build/signoff/csd_decoder_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(LP_SIGNOFF) -j $(SIGNOFF_JOBS) --record > build/signoff/csd_decoder_lp.log 2>&1 & revision=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	cat build/signoff/csd_decoder.log build/signoff/csd_decoder_eco1.log; \
+	wait $$revision || status=1; \
+	cat build/signoff/csd_decoder.log build/signoff/csd_decoder_eco1.log build/signoff/csd_decoder_lp.log; \
+	$(MAKE) --no-print-directory release_script_checks > build/signoff/scripts_releases.log 2>&1 & releases=$$!; \
+	$(MAKE) --no-print-directory lp_script_checks > build/signoff/scripts_revision.log 2>&1 & revision=$$!; \
+	wait $$releases || status=1; \
+	wait $$revision || status=1; \
+	cat build/signoff/scripts_releases.log build/signoff/scripts_revision.log; \
+	exit $$status
+
+release_script_checks:
+	status=0; \
 	$(MAKE) --no-print-directory -k script_checks || status=1; \
 	PLACED_ODB=$(PLACED) FLOW_CONFIG="$(FLOORPLAN_CONFIG)" $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory eco1_script_checks || status=1; \
@@ -194,31 +219,45 @@ signoff: $(STAMPS)/fill.done $(STAMPS)/eco1_fill.done $(STAMPS)/eco1_synth.done
 # The release bars: nothing may be open, and the main figures must lie within
 # 2% of those that the sign-off run before it recorded in runs/signoff.csv.
 # Its reports go to folders of their own, so that the sign-off runs' stay.
-release: $(STAMPS)/fill.done $(STAMPS)/eco1_fill.done $(STAMPS)/eco1_synth.done
-	mkdir -p build/signoff
+release: signoff_inputs
 	status=0; \
-	signoff run $(SIGNOFF) -j $(NUM_CORES) --release --out build/signoff/release \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --release --out build/signoff/release \
 	  > build/signoff/release.log 2>&1 & base=$$!; \
-	signoff run $(ECO1_SIGNOFF) -j $(NUM_CORES) --release --out build/signoff/release_eco1 \
+	signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco1 \
 	  > build/signoff/release_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(LP_SIGNOFF) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_lp \
+	  > build/signoff/release_lp.log 2>&1 & revision=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	cat build/signoff/release.log build/signoff/release_eco1.log; \
+	wait $$revision || status=1; \
+	cat build/signoff/release.log build/signoff/release_eco1.log build/signoff/release_lp.log; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: $(STAMPS)/eco1_sources.done
+# Release 1.0's bench with coverage and mutants, the benches of releases 1.1
+# and 1.2 on their patched copies, and both placements side by side.
+ci: $(STAMPS)/eco1_sources.done $(STAMPS)/lp_sources.done
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
 	signoff run $(ECO1_SIGNOFF) -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci_eco1
-	$(MAKE) place
+	signoff run $(LP_SIGNOFF) -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci_lp
+	mkdir -p build/signoff; \
+	status=0; \
+	$(MAKE) --no-print-directory place > build/signoff/ci_place.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory lp_place > build/signoff/ci_lp_place.log 2>&1 & revision=$$!; \
+	wait $$base || { status=1; tail -n 40 build/signoff/ci_place.log; }; \
+	wait $$revision || { status=1; tail -n 40 build/signoff/ci_lp_place.log; }; \
+	exit $$status
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --early $(PLACED)
+	signoff run $(LP_SIGNOFF) -j $(NUM_CORES) --early $(LP_RESULTS)/3_place.odb --out build/signoff/ci_lp_early
 	PLACED_ODB=$(PLACED) FLOW_CONFIG="$(FLOORPLAN_CONFIG)" $(OPENROAD) scripts/check_floorplan.tcl
+	PLACED_ODB=$(LP_RESULTS)/3_place.odb FLOW_CONFIG="$(LP_FLOORPLAN_CONFIG)" $(OPENROAD) scripts/check_floorplan.tcl
 
 include flow/views.mk
 include flow/scripts.mk
 include eco/eco1.mk
 include eco/views.mk
--include flow/lp/lp.mk
+include flow/lp/lp.mk
+include flow/lp/checks.mk
