@@ -44,7 +44,7 @@ LP_PLACE_INPUTS     := $(filter-out flow/place.tcl flow/spares.tcl,$(PLACE_INPUT
 LP_CTS_INPUTS       := $(filter-out flow/clock_trunk.tcl flow/clock_balance.tcl,$(CTS_INPUTS)) flow/lp/cts.mk flow/lp/clock_trunk.tcl \
                        flow/lp/clock_balance.tcl
 LP_ROUTE_INPUTS     := $(ROUTE_INPUTS)
-LP_ECO_INPUTS       := $(ECO_INPUTS)
+LP_ECO_INPUTS       := $(filter-out flow/eco.tcl,$(ECO_INPUTS)) flow/lp/eco.tcl
 LP_FILL_INPUTS      := $(FILL_INPUTS)
 
 $(STAMPS)/lp_sources.sum: FORCE
@@ -146,7 +146,7 @@ $(STAMPS)/lp_eco.done: $(STAMPS)/lp_eco.sum $(STAMPS)/lp_final.done
 	rm -f $(LP_RESULTS)/6_0_eco.odb
 	set -a; . <(sed -n 's/^export \([A-Z_]*\) *= *\(.*\)/\1=\2/p' flow/eco.mk); set +a; \
 	  $(LP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract; \
-	  $(LP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
+	  $(LP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lp/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
 	  test -f $(LP_RESULTS)/6_0_eco.odb; \
 	  $(LP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	grep -q "^ECO after" $(LP_LOGS)/6_0_eco_route.log
