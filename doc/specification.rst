@@ -532,6 +532,151 @@ against 10,405 to 11,045 at 16 lanes and the limit of 24,000 cycles, and
 section 8). The stalls of an 8-lane read order were not computed, so its
 margin of about 2,000 cycles is not confirmed.
 
+13. Power
+---------
+
+The block's power is judged in the workload's overlap window, where a full
+decode overlaps the next frame's transforms, at the typical corner and with the
+activity that sign-off reads from the workload run. Release 1.1 takes 157.3 mW
+there. Release 1.2 is an all-layer revision that recovers power with release
+1.1's function, ports, pins, pin order, outline and supply taps. Its goal is
+135 mW, 14% under release 1.1.
+
+13.1 Breakdown of Release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below sums sign-off's per-instance power of release 1.1 (run full-8)
+by cell group. It is written by ``scripts/power_breakdown.py``, which reads
+the instance table and the final netlist. Clock tree cells are the buffers
+and delay cells named ``clk*`` and the clock gates' copies.
+
+==========================  =========  =======  =====
+Group                       Instances  mW       Share
+==========================  =========  =======  =====
+SRAMs                       11         71.31    45%
+Flip-flops and latches      6,045      38.65    25%
+Clock tree buffers          1,364      29.27    19%
+Combinational logic         36,242     8.79     6%
+Data buffers                6,885      7.85     5%
+Delay cells                 852        1.29     1%
+Clock gates                 22         0.11     0%
+Total                                  157.27
+==========================  =========  =======  =====
+
+By unit, the LDPC pipeline takes 37.5 mW (19.9 mW in its 2,667 flip-flops
+and 11.0 mW in its share of the tree), the trunk 10.4 mW, each message memory
+9.5 mW, each posterior memory 7.8 to 8.5 mW, the transform 8.4 mW and the
+spectrum memories 5.7, 5.6, 2.65 and 2.47 mW. The sg13g2_buf_16 cells of the
+tree alone take 23.1 mW. The tree builder chose them as the sink buffer of
+every subtree, because it picks the buffer that can drive a wire across the
+whole core.
+
+Of the 6,045 flip-flops, 5,106 are enable registers, built as a multiplexer
+around a flip-flop that is clocked in every cycle. Three clock gates served
+release 1.1: the front end (605 flip-flops, open in 76% of the window's
+cycles), the decoder pipeline (2,808, open 98.5%) and the bin scan maxima
+(288, open 2.5%).
+
+13.2 Measures
+~~~~~~~~~~~~~
+
+The measures of release 1.2 are listed below with the saving expected at the
+clock tree stage, their cost and how each is measured. A flip-flop clocked in
+every cycle takes about 5.9 uW and its share of the tree about 4.8 uW, which
+sets the saving of a gate.
+
+==================  ===========  ==========================================  ==========================================
+Measure             Saving mW    Cost                                        Measurement
+==================  ===========  ==========================================  ==========================================
+Tree sized to load  about 21     insertion up to 0.2 ns longer, within the   tree cells and area after the tree, clock
+                                 3.0 ns limit; no test cost                  report on global route parasitics, power
+                                                                             estimate on the workload's activity
+Clock gates         about 5.6    11 gates and their tree branches; the       workload enable activity (section 13.3),
+                                 enable must arrive before the falling       sign-off's gated clock checks, scan shift
+                                 edge; each gate opened by ``scan_en``       through every chain, bench and mutants
+Wire buffers        about 2      long wires buffered every 1,000 um, not     buffer count after placement, slack at
+                                 shorter; slew and load margin stay 5%       global route and sign-off
+SRAM enables        none         no change (section 13.4)                    the bench's access counts per macro
+==================  ===========  ==========================================  ==========================================
+
+The trunk on Metal5 and its taps stay as in section 8. Below each tap, each
+group of sinks (free flip-flops, each clock gate's flip-flops, SRAMs) has a
+subtree of ``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` sized for its
+load and wire. ``sg13g2_buf_16`` is used only for a load above 0.60 pF. Each
+clock gate is copied at every tap that has its sinks, and a copy drives up to
+0.040 pF itself and a larger load through a buffer beside it. The skew of the
+tree is judged on global route parasitics, since the placement estimate reads
+release 1.1's tree at 0.656 ns where the routed block reads 0.332 ns.
+
+13.3 Clock Gates
+~~~~~~~~~~~~~~~~
+
+Every new gate is a ``csd_clock_gate`` on ``clk`` whose enable is the load
+enable of its register group, so that every register loads in exactly the
+cycles that it did before. No gate is placed behind another gate. ``scan_en``
+opens every gate, so shift reaches every flip-flop, and in capture the gates
+follow their enables. The groups below were found with
+``scripts/enable_activity.py``, which simulates the workload and counts each
+enable register group's loads in the overlap window. The load rate is the
+fraction of ``clk`` cycles in which the group loads.
+
+================================  ===============================  ==========  =========
+Gate                              Register group                   Flip-flops  Open rate
+================================  ===============================  ==========  =========
+u_metrics.u_writer.u_entry_gate   metric writer queue entries      320         0.0016
+u_ldpc.u_output.u_column_gate     output column bits               64          0.0061
+u_metrics.u_doppler.u_loop_gate   Doppler loop frequency and rate  53          0.0002
+u_ldpc.u_arbiter.u_window_gate    arbiter window hold              43          0.0000
+u_ldpc.u_status_gate              decode status                    40          0.0000
+u_metrics.u_doppler.u_start_gate  Doppler start values             40          0.0000
+u_frontend.u_neighbour_gate       neighbour bins of the bin scan   32          0.0002
+u_ldpc.u_return_gate              posterior window read data       32          0.0000
+u_regs.u_freq_gate                configured start frequency       24          0.0000
+u_ldpc.u_arbiter.u_metric_gate    arbiter metric hold              20          0.0009
+u_regs.u_rate_gate                configured start rate            16          0.0000
+u_ldpc.u_pipeline_gate            decoder pipeline (release 1.0)   2,976       0.9852
+u_frontend.u_clock_gate           front end (release 1.0)          605         0.7611
+u_metrics.u_scan.u_maxima.u_gate  bin scan maxima (release 1.0)    288         0.0246
+================================  ===============================  ==========  =========
+
+Groups that were left ungated are the register crossing's capture registers,
+whose enable comes from the other clock, the output groups whose enable
+depends on ``dec_ready``, and every register on ``ring_clk``. Eight further
+gates, one for each entry of the decoder pipeline's value queue, were written
+and then taken out, because they would have sat behind the pipeline's own
+gate.
+
+13.4 SRAM Accesses
+~~~~~~~~~~~~~~~~~~
+
+The table gives each macro's accesses in the overlap window from the same
+simulation. A repeated read returns the word of the read before it at the
+same address, and an unchanged write stores the word that is already held.
+
+=======================  ======  ======  ==============  ================
+Macro                    Reads   Writes  Repeated reads  Unchanged writes
+=======================  ======  ======  ==============  ================
+u_frontend.u_spectrum_0  5,106   5,249   0               1
+u_frontend.u_spectrum_1  1,727   2,232   0               0
+u_frontend.u_spectrum_2  5,106   5,249   0               2
+u_frontend.u_spectrum_3  1,727   2,231   0               0
+u_ldpc.u_message_0       9,728   10,240  0               58
+u_ldpc.u_message_1       9,728   10,240  0               44
+u_ldpc.u_message_2       9,728   10,240  0               50
+u_ldpc.u_posterior_0     10,304  10,249  0               176
+u_ldpc.u_posterior_1     10,304  10,240  0               178
+u_ldpc.u_posterior_2     10,304  10,240  0               148
+u_ldpc.u_posterior_3     10,304  10,240  0               170
+=======================  ======  ======  ==============  ================
+
+No macro reads the word that it read in the cycle before, and at most 1.7% of
+a macro's writes (posterior 1) store an unchanged word. Removing those writes
+would need a read of the old word first, which costs more than the write that
+it saves. The macros' enables are therefore not changed in release 1.2. The
+simulation counts accesses only. Whether the word of each read is consumed
+was judged from the read schedules of the unit chapters, which issue a read
+only for a word that the next stage takes, and was not traced cycle by cycle.
+
 .. include:: spec/frontend.rst
 
 .. include:: spec/metrics.rst

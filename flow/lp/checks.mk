@@ -70,3 +70,36 @@ power_breakdown:
 	  done; \
 	  echo "power_breakdown: $(POWER_OUT)/$${name}_depth1.rst"; \
 	done
+
+# -----------------------------------------------------------------------------
+# Workload activity and the estimate after the tree
+# -----------------------------------------------------------------------------
+
+# The enable activity of each level's sources, and a power estimate on each
+# level's global route with the gates' measured enables, release 1.0's
+# tree standing for release 1.1's.
+ESTIMATE_OUT ?= build/power_estimate
+
+.PHONY: power_estimate
+
+power_estimate: $(STAMPS)/eco1_sources.done $(STAMPS)/lp_sources.done
+	mkdir -p $(ESTIMATE_OUT)
+	python3 scripts/enable_activity.py --design build/eco1/src/design.json --out $(ESTIMATE_OUT)/activity_eco1 \
+	  --rst $(ESTIMATE_OUT)/activity_release_1_1.rst --title "Workload activity of release 1.1" --threads 2 & first=$$!; \
+	python3 scripts/enable_activity.py --design build/lp/src/design.json --out $(ESTIMATE_OUT)/activity_lp \
+	  --rst $(ESTIMATE_OUT)/activity_release_1_2.rst --title "Workload activity of release 1.2" --threads 2 & second=$$!; \
+	wait $$first && wait $$second
+	for level in base:eco1 lp:lp; do \
+	  variant=$${level%:*}; \
+	  activity=$${level#*:}; \
+	  database=build/flow/results/ihp-sg13g2/csd_decoder/$$variant/5_1_grt.odb; \
+	  GRT_DB=$$database GRT_SPEF=$(ESTIMATE_OUT)/$$variant.spef \
+	    openroad -exit -no_splash -threads $(SCRIPTS_THREADS) -log $(ESTIMATE_OUT)/$${variant}_spef.log \
+	    flow/lp/grt_parasitics.tcl > /dev/null || exit 1; \
+	  POWER_DB=$$database POWER_SPEF=$(ESTIMATE_OUT)/$$variant.spef \
+	    POWER_ACTIVITY=$(ESTIMATE_OUT)/activity_$$activity/activity.json \
+	    openroad -exit -no_splash -threads $(SCRIPTS_THREADS) -log $(ESTIMATE_OUT)/$${variant}_power.log \
+	    flow/lp/power_estimate.tcl > /dev/null || exit 1; \
+	  grep -q "^POWER estimate" $(ESTIMATE_OUT)/$${variant}_power.log || exit 1; \
+	  grep -E "^(Clock|Sequential|Total) |^POWER estimate" $(ESTIMATE_OUT)/$${variant}_power.log; \
+	done
