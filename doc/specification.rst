@@ -83,8 +83,9 @@ In ``scan`` mode both clocks shift at 25 MHz with ``test_mode`` and ``scan_en``
 high. Every flip-flop is on one of eight chains. Chains 0 to 6 are on ``clk``
 and chain 7 is on ``ring_clk``. The reset synchronizers are bypassed in
 ``test_mode``. Clock gates are the kit's ``sg13g2_slgcp_1`` with the test
-enable driven by ``scan_en``. They stop the decoder pipeline and the transform
-datapath when idle.
+enable driven by ``scan_en``. They stop the decoder pipeline, the transform
+datapath and the bin scan maxima when idle, and from release 1.2 eleven more
+register groups (section 13.3).
 
 4. Memories
 -----------
@@ -581,9 +582,14 @@ cycles), the decoder pipeline (2,808, open 98.5%) and the bin scan maxima
 ~~~~~~~~~~~~~
 
 The measures of release 1.2 are listed below with the saving expected at the
-clock tree stage, their cost and how each is measured. A flip-flop clocked in
-every cycle takes about 5.9 uW and its share of the tree about 4.8 uW, which
-sets the saving of a gate.
+clock tree stage, their cost and how each is measured. A flip-flop that a
+gate holds saves its own clock energy, about 2.6 uW at 122.88 MHz for a
+scan flip-flop at the typical corner, and its share of the resized tree,
+about 1.4 uW. The 684 flip-flops of the new gates, closed in nearly every cycle,
+therefore save about 2.7 mW. The 838 long-wire buffers that the longer
+buffer distance removed in the trial on release 1.1's netlist take about 1 mW
+at the data buffers' mean of 1.14 uW, so the three measures give about 25 mW
+and an expected 132 mW.
 
 ==================  ===========  ==========================================  ==========================================
 Measure             Saving mW    Cost                                        Measurement
@@ -591,10 +597,11 @@ Measure             Saving mW    Cost                                        Mea
 Tree sized to load  about 21     insertion up to 0.2 ns longer, within the   tree cells and area after the tree, clock
                                  3.0 ns limit; no test cost                  report on global route parasitics, power
                                                                              estimate on the workload's activity
-Clock gates         about 5.6    11 gates and their tree branches; the       workload enable activity (section 13.3),
-                                 enable must arrive before the falling       sign-off's gated clock checks, scan shift
-                                 edge; each gate opened by ``scan_en``       through every chain, bench and mutants
-Wire buffers        about 2      long wires buffered every 1,000 um, not     buffer count after placement, slack at
+Clock gates         about 2.7    11 gates and their tree branches; the       workload enable activity (section 13.3),
+                                 enable must be set up to the rising edge    sign-off's gated clock checks, scan shift
+                                 at the gate's own clock pin; each gate      through every chain, bench and mutants
+                                 opened by ``scan_en``
+Wire buffers        about 1      long wires buffered every 1,000 um, not     buffer count after placement, slack at
                                  shorter; slew and load margin stay 5%       global route and sign-off
 SRAM enables        none         no change (section 13.4)                    the bench's access counts per macro
 ==================  ===========  ==========================================  ==========================================
