@@ -193,3 +193,68 @@ design as built. The table gives the outcome.
        ones.
      - clock report of run full-6: skew 0.332 ns at the slow corner and
        0.200 ns at the fast one
+
+4. Power Revision Review
+------------------------
+
+Release 1.2's power plan (specification, section 13) and its RTL change
+(``eco/low_power.patch``) were reviewed by one reviewer who had only the
+requirements, the specification and the change. The reviewer simulated the
+five changed leaf modules against release 1.1's for 200,000 random cycles
+each, with resets, and found no mismatch. A mutant whose gate enable covered
+only part of its load condition failed at once. The table gives the six
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan's 5.6 mW for the gates counts release 1.1's tree share of
+       4.8 uW per flip-flop, which the resized tree removes, and an average
+       flip-flop's data switching, which a held flip-flop still has none of
+       to save. 684 flip-flops at 2.6 uW of clock energy and 1.4 uW of tree
+       give 2.7 mW.
+     - moderate
+     - The plan gives 2.7 mW and an expected total of 132 mW.
+     - sign-off power of run power-1: 132.37 mW
+   * - P2
+     - The gate and SRAM tables of the plan were placeholders, so neither
+       the gating figure nor the decision to leave the SRAM enables alone
+       could be checked.
+     - moderate
+     - Both tables filled from the workload's activity run.
+     - ``runs/power1/activity_release_1_2.rst``
+   * - P3
+     - The tree trial ran on release 1.1's netlist with 3 gates. The
+       revision has 14, and a gate copy at the far tap adds one stage of
+       0.29 ns to a trial insertion of 2.824 ns, over the 3.0 ns limit.
+     - moderate
+     - The tree is built on the patched netlist in every run.
+     - clock report of run power-1: 2.767 ns slow, skew 0.463 ns
+   * - P4
+     - The plan said the enable must arrive before the falling edge. The
+       kit's gate checks it against the rising edge at its own clock pin,
+       which is early by the gated subtree. The enables of
+       ``u_entry_gate`` and ``u_window_gate`` cross the die.
+     - minor
+     - Rule corrected in section 13.2.
+     - sign-off slack in run power-1, clock gating checks included: setup
+       +0.176 ns
+   * - P5
+     - The plan's 2 mW for fewer wire buffers exceeds what its own counts
+       give (838 buffers at 1.14 uW, about 1 mW), and its count of release
+       1.1's wire buffers differs from section 12.2.
+     - minor
+     - The plan gives about 1 mW. The counts are not reconciled yet.
+     - open
+   * - P6
+     - Section 3 named only two of the clock gates.
+     - minor
+     - Section 3 names the bin scan gate and points to section 13.3.
+     - specification, section 3

@@ -257,6 +257,66 @@ foreach entry [lsort -integer -decreasing -index 0 $by_size] {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Tap splits
+# -----------------------------------------------------------------------------
+
+# The gate copies can give a tap more branches than the fanout limit of 8.
+# Its smallest branches then move to a buffer beside the trunk buffer, and
+# the balance step pads the branches that stay.
+set split_count 0
+foreach net [lsort -unique [dict values $node_net]] {
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] <= 8} {
+    continue
+  }
+
+  set movable {}
+  foreach iterm $inputs {
+    set name [[$iterm getInst] getName]
+    if {[string match clk_trunk_buffer_* $name] || [string match clk_sram_buffer_* $name]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm GCLK]
+    if {$output eq "NULL"} {
+      set output [[$iterm getInst] findITerm X]
+    }
+    lappend movable [list [llength [[$output getNet] getITerms]] $iterm]
+  }
+  set movable [lsort -integer -index 0 $movable]
+
+  set splits 1
+  while {[llength $inputs] - 8 + $splits > 8 * $splits} {
+    incr splits
+  }
+  set moved [expr {[llength $inputs] - 8 + $splits}]
+  if {$moved > [llength $movable]} {
+    error "clock_trunk.tcl: [$net getName] has [llength $inputs] loads and [llength $movable] movable branches"
+  }
+
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  for {set index 0} {$index < $moved} {incr index} {
+    if {$index % 8 == 0} {
+      incr split_count
+      set buffer [odb::dbInst_create $block $tap_master clk_trunk_buffer_split_$split_count]
+      set output [odb::dbNet_create $block clk_trunk_split_$split_count]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    set iterm [lindex $movable $index 1]
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
 # The clk port now drives the root alone.
 $root_input connect $clk_net
 
@@ -445,5 +505,5 @@ set ::env(CTS_ARGS) [list \
 
 global_connect
 
-puts [format "Clock trunk: %d taps, %d trunk buffers, %d branches, %d subtree buffers, %d gate buffers, %d clock gates" \
-        [llength $::clock_taps] [llength $buffered] [dict size $groups] $::subtree_count $gate_buffers [llength $gates]]
+puts [format "Clock trunk: %d taps, %d trunk buffers, %d tap splits, %d branches, %d subtree buffers, %d gate buffers, %d clock gates" \
+        [llength $::clock_taps] [llength $buffered] $split_count [dict size $groups] $::subtree_count $gate_buffers [llength $gates]]
