@@ -35,6 +35,7 @@ eco1-a        ECO routed      +0.145    0.0        +0.057     0         0      0
 eco1-b        ECO routed      -0.080    -0.080     +0.057     0         0      0.836      eco1.rst
 eco1-c        ECO, GDS        +0.199    0.0        +0.056     0         0      0.836      eco1.rst
 full-8        ECO, GDS        +0.220    0.0        +0.056     0         0      0.836      eco1.rst
+power-1       repaired, GDS   +0.176    0.0        +0.058     0         0      0.783      power1.rst
 ============  ==============  ========  =========  =========  ========  =====  =========  ===============
 
 Hold before the clock tree is not repaired, so its figures there are for

@@ -18,6 +18,22 @@ die, the decoder in the southern channel and the front end in the northern
 one, with the clock pin at the southwest corner. Release 1.1 changes only
 signal wires there, which do not show at this scale.
 
+## Release 1.2, in work
+
+Release 1.2 is an all-layer revision that recovers power with release 1.1's
+function, ports, pins, pin order, outline and supply taps. It adds eleven
+clock gates on idle enable register groups (`eco/low_power.patch`, applied
+by `make` to a copy of release 1.1's sources), builds the clock tree below
+the Metal5 trunk from buffers sized to each subtree's load, and buffers long
+wires only beyond 1,000 um (specification, section 13; `flow/lp/`). Run
+power-1 signed it off at 132.37 mW in the workload's overlap window, against
+157.3 mW for release 1.1 and the goal of 135 mW, with setup +0.176 ns and
+hold +0.058 ns. It is not released: that sign-off failed the fanout limit at
+one clock tap, whose fix is built only through the clock tree, and the frozen
+check, which ran before release 1.1's database existed (runs/power1.rst).
+`make signoff` now builds and signs off all three levels, and has not yet
+been run to its end.
+
 ## Release 1.1
 
 Release 1.1 fixes release 1.0's one functional erratum, a ring window read
@@ -184,12 +200,13 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/csd_decoder.toml --only lock,design,bench,coverage,mutants`,
-release 1.1's bench on the patched copy
-(`signoff run signoff/csd_decoder_eco1.toml --only lock,design,bench`), the
-flow through global placement, the floorplan and scan target check, and
-`signoff run --early` on the placed database. A clean clone of c836425
-passed it in 779 s at the default 8 threads, with an empty HOME, while run
-full-8's sign-off shared the machine.
+the benches of releases 1.1 and 1.2 on their patched copies
+(`--only lock,design,bench` with `signoff/csd_decoder_eco1.toml` and
+`signoff/csd_decoder_lp.toml`), the flows of release 1.0 and the revision
+through global placement side by side, the floorplan and scan target check
+on both, and `signoff run --early` on both placed databases. A clean clone of
+1162423 passed it through `.ci/run` in 647 s at the default 8 threads, with
+an empty HOME.
 
 Other targets, all writing to `build/`:
 
@@ -201,8 +218,11 @@ Other targets, all writing to `build/`:
 | `make eco1_sources`, `eco1_synth` | the patched copy of the RTL and bench in `build/eco1/src`, and its synthesis for sign-off's equivalence |
 | `make eco1` | release 1.1's change on release 1.0's database: the window check from placed spares, routed with every other wire kept, in up to three rounds against the antenna rule |
 | `make eco1_fill` | release 1.0's fill, redone within 8 um of the changed wires and guard shapes |
-| `make signoff` | both releases signed off side by side in both modes with `--record`, then the project's own scripts on both blocks |
-| `make release` | the release bars of both, after `make signoff`, into `build/signoff/release` and `release_eco1` |
+| `make signoff` | releases 1.0 and 1.1 built in one chain and the revision 1.2 in another, side by side, then all three signed off side by side in both modes with `--record`, then the project's own scripts on every block |
+| `make lp_sources` to `lp_fill` | the revision's patched copy and its flow stages, in `build/flow/*/lp` |
+| `make power_estimate` | the workload's enable activity of releases 1.1 and 1.2, and a power estimate on each global route with the gates' measured enables |
+| `make power_breakdown` | sign-off's per-instance power of each level summed by cell group and by unit |
+| `make release` | the release bars of all three levels, after `make signoff`, into `build/signoff/release`, `release_eco1` and `release_lp` |
 | `make views`, `make views_check` | the hand-off views of both releases (GDS, LEF abstract, netlist, SPEF, SDC, Liberty models per corner, pin order and supply taps as CSV; release 1.1 in `build/eco1/views` with early models and port margins) and their read-back at every corner (doc/integration.rst) |
 | `make eco1_port_table` | the integration notes' clock and port group tables of release 1.1 from its read-back |
 | `make electrical_margin` | the slew and capacitance margin of every pin in sign-off's reading, in every mode and corner, failing under 5% |
