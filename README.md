@@ -251,7 +251,7 @@ PDK (`$PDK_ROOT/ihp-sg13g2`).
 | `scripts/` | the project's own netlist and layout checks, and the bridge proof |
 | `tools/` | generators of code tables and test cases |
 | `tests/cases/` | generated test inputs |
-| `flow/` | constraints and the Tcl flow |
-| `eco/` | release 1.1's RTL and bench patch and its change, route, fill and view scripts |
+| `flow/` | constraints and the Tcl flow, with the revision's own variant in `flow/lp/` |
+| `eco/` | release 1.1's RTL and bench patch and its change, route, fill and view scripts, and release 1.2's RTL patch |
 | `signoff/` | sign-off configurations of both releases and the locked limits |
 | `runs/` | run table and run records |
