@@ -236,7 +236,8 @@ findings.
        0.29 ns to a trial insertion of 2.824 ns, over the 3.0 ns limit.
      - moderate
      - The tree is built on the patched netlist in every run.
-     - clock report of run power-1: 2.767 ns slow, skew 0.463 ns
+     - clock report of run power-1: 2.767 ns slow, skew 0.463 ns, before
+       the tap split of section 3 of that record, which is not yet routed
    * - P4
      - The plan said the enable must arrive before the falling edge. The
        kit's gate checks it against the rising edge at its own clock pin,

@@ -59,8 +59,9 @@ with its extraction. The three failures were these:
 
 The tree script now moves the smallest branches of a tap over the fanout
 limit onto buffers beside the trunk buffer, and the balance step pads the
-rest. Rebuilt from the same placement in the development folder, no clock net
-has more than 8 loads after the tree. The balance target is 2.844 ns. The
+rest. A development folder built commit e1c0e60's revision from synthesis
+through the tree, and there no clock net has more than 8 loads. That its
+placement equals run power-1's was not checked. The balance target is 2.844 ns. The
 project's clock report on placement estimates reads 2.502 ns insertion and
 1.320 ns skew at the slow corner, which is informative only, because that
 estimate read release 1.1's tree at twice its routed skew. The block with the
@@ -73,7 +74,8 @@ activity, the gates' measured enables) read the clock network at 12.4 mW
 against 33.3 mW for release 1.0's tree, and the total at 99.6 against
 121.0 mW. Sign-off's figure on the workload fell by 24.9 mW, close to the
 plan's 25 mW (specification, section 13.2). The breakdown of run power-1 by
-group and unit was not written.
+group and unit was not written. The miss stands in ``signoff/pending`` until a
+sign-off of the fixed tree.
 
 Trials that failed or were dropped:
 

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# place.tcl    Ties, setup repair, spares and supplies before legalization
+# place.tcl    Release 1.1's placement hook, with the revision's spares
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
@@ -66,6 +66,8 @@ repair_timing -setup -verbose -match_cell_footprint
 # Spares
 # -----------------------------------------------------------------------------
 
+# This copy of release 1.1's hook exists so that the line below finds the
+# revision's spares beside it.
 source [file join [file dirname [file normalize [info script]]] spares.tcl]
 
 # Port buffers and repair buffers join the supply nets here, since the tools
