@@ -84,3 +84,12 @@ Trials that failed or were dropped:
   pipeline's own gate.
 - A narrower enable on one gate failed the bench, which checks that each
   register loads in exactly its old cycles.
+
+4. Layout
+---------
+
+The picture is run power-1's routed block after its repair stage, drawn by
+``flow/route_report.tcl``. Outline, macros and pins are release 1.1's. It
+shows the tree before the tap split.
+
+.. image:: power1/layout.png
