@@ -29,8 +29,8 @@ wires only beyond 1,000 um (specification, section 13; `flow/lp/`). Sign-off's
 power check of run power-1 read 132.37 mW in the workload's overlap window,
 against 157.3 mW for release 1.1 and the goal of 135 mW, with setup +0.176 ns
 and hold +0.058 ns. It is not released: that sign-off failed the fanout limit
-at one clock tap (listed in `signoff/pending`), whose fix is built only
-through the clock tree, and the frozen check, which ran before release 1.1's
+at one clock tap, whose fix (a split of such taps) is built only through
+the clock tree, and the frozen check, which ran before release 1.1's
 database existed (runs/power1.rst).
 `make signoff` now builds and signs off all three levels, and has not yet
 been run to its end.
