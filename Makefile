@@ -176,8 +176,11 @@ $(STAMPS)/fill.done: $(STAMPS)/fill.sum $(STAMPS)/eco.done
 #
 # Releases 1.0 and 1.1 are built in one chain and the revision 1.2 in
 # another, side by side, each at its own pinned thread count. The three
-# levels are then signed off side by side, each into its own log, and the
-# scripts run on all three blocks.
+# levels are then signed off, each into its own log, and the scripts run on
+# all three blocks. At most two sign-off runs share the machine: three at
+# once, each with its own drop analysis and rule decks, took more than 47 GB
+# and one was stopped by the kernel. Release 1.0 and the revision go first;
+# release 1.1 then runs beside the revision's scripts.
 FLOORPLAN_CONFIG := flow/config.mk flow/floorplan.mk flow/place.mk
 SIGNOFF_JOBS     ?= 5
 
@@ -196,16 +199,15 @@ signoff_inputs:
 signoff: signoff_inputs
 	status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --record > build/signoff/csd_decoder.log 2>&1 & base=$$!; \
-	signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) --record > build/signoff/csd_decoder_eco1.log 2>&1 & eco=$$!; \
 	signoff run $(LP_SIGNOFF) -j $(SIGNOFF_JOBS) --record > build/signoff/csd_decoder_lp.log 2>&1 & revision=$$!; \
 	wait $$base || status=1; \
+	wait $$revision || status=1; \
+	signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) --record > build/signoff/csd_decoder_eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory lp_script_checks > build/signoff/scripts_revision.log 2>&1 & revision=$$!; \
 	wait $$eco || status=1; \
 	wait $$revision || status=1; \
 	cat build/signoff/csd_decoder.log build/signoff/csd_decoder_eco1.log build/signoff/csd_decoder_lp.log; \
-	$(MAKE) --no-print-directory release_script_checks > build/signoff/scripts_releases.log 2>&1 & releases=$$!; \
-	$(MAKE) --no-print-directory lp_script_checks > build/signoff/scripts_revision.log 2>&1 & revision=$$!; \
-	wait $$releases || status=1; \
-	wait $$revision || status=1; \
+	$(MAKE) --no-print-directory release_script_checks > build/signoff/scripts_releases.log 2>&1 || status=1; \
 	cat build/signoff/scripts_releases.log build/signoff/scripts_revision.log; \
 	exit $$status
 
@@ -223,13 +225,12 @@ release: signoff_inputs
 	status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --release --out build/signoff/release \
 	  > build/signoff/release.log 2>&1 & base=$$!; \
-	signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco1 \
-	  > build/signoff/release_eco1.log 2>&1 & eco=$$!; \
 	signoff run $(LP_SIGNOFF) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_lp \
 	  > build/signoff/release_lp.log 2>&1 & revision=$$!; \
 	wait $$base || status=1; \
-	wait $$eco || status=1; \
 	wait $$revision || status=1; \
+	signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco1 \
+	  > build/signoff/release_eco1.log 2>&1 || status=1; \
 	cat build/signoff/release.log build/signoff/release_eco1.log build/signoff/release_lp.log; \
 	exit $$status
 

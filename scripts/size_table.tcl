@@ -93,6 +93,8 @@ set rules {
   clock   trunk        clk_trunk_buffer_*  *
   clock   tap          clk_tap_buffer_*    *
   clock   SRAM         clk_sram_buffer_*   *
+  clock   subtree      clk_subtree_buffer_* *
+  clock   "gate load"  clk_gate_buffer_*   *
   clock   leaf         clkbuf_leaf_*       *
   clock   tree         clkbuf_*            *
   clock   load         clkload*            *
