@@ -204,18 +204,29 @@ PORT_STEP = re.compile(rf"^.*?\s({NUMBER})\s+{NUMBER} \^ (\S+) \(in\)$")
 
 
 # The clock port's step in a path is the delay of the SDC's driving cell,
-# derated early or late. Launch is late for setup and early for hold.
+# derated early or late. Launch is late for setup and early for hold. A path
+# to an output port is captured at the output delay's reference pin, whose
+# arrival the timer takes on the launch's side, so its capture side is not
+# read.
+PATH_END_OUTPUT = re.compile(r"^Endpoint: \S+ \(output port")
+
+
 def read_drive(folder, sources):
     found = {}
     for report, launch, capture in (("setup.rpt", "late", "early"), ("hold.rpt", "early", "late")):
         path = folder / report
         side = None
+        to_output = False
         for line_number, line in enumerate(read_lines(path), 1):
             if PATH_START.match(line):
                 side = launch
+                to_output = False
+                continue
+            if PATH_END_OUTPUT.match(line):
+                to_output = True
                 continue
             if ARRIVAL_LINE.match(line):
-                side = capture
+                side = None if to_output else capture
                 continue
             match = PORT_STEP.match(line)
             if not match or match.group(2) not in sources or side is None:
