@@ -74,8 +74,8 @@ activity, the gates' measured enables) read the clock network at 12.4 mW
 against 33.3 mW for release 1.0's tree, and the total at 99.6 against
 121.0 mW. Sign-off's figure on the workload fell by 24.9 mW, close to the
 plan's 25 mW (specification, section 13.2). The breakdown of run power-1 by
-group and unit was not written. The miss stands in ``signoff/pending`` until a
-sign-off of the fixed tree.
+group and unit was not written. The miss stood in ``signoff/pending`` until
+runs power-2 and power-3 signed off the fixed tree (power2.rst).
 
 Trials that failed or were dropped:
 

@@ -36,6 +36,8 @@ eco1-b        ECO routed      -0.080    -0.080     +0.057     0         0      0
 eco1-c        ECO, GDS        +0.199    0.0        +0.056     0         0      0.836      eco1.rst
 full-8        ECO, GDS        +0.220    0.0        +0.056     0         0      0.836      eco1.rst
 power-1       repaired, GDS   +0.176    0.0        +0.058     0         0      0.783      power1.rst
+power-2       repaired, GDS   +0.103    0.0        +0.060     0         0      0.782      power2.rst
+power-3       repaired, GDS   +0.103    0.0        +0.060     0         0      0.782      power2.rst
 ============  ==============  ========  =========  =========  ========  =====  =========  ===============
 
 Hold before the clock tree is not repaired, so its figures there are for
@@ -57,6 +59,9 @@ setup and +0.056 ns hold with SIGNOFF PASS (full_run4.rst), and full-5 as
 block with the fill stage run again, keeping metal fill clear of near-critical
 and clock nets, and is the release (full_run6.rst). Run full-7 rebuilt the
 release commit from an empty folder and gave the same filled GDS.
+Runs power-1 to power-3 build release 1.2, the power revision, and their rows
+give sign-off's slack on the repaired block; power-3 is release 1.2
+(power1.rst, power2.rst).
 
 The eco1 runs apply the window check change to release 1.0's database
 through its spare cells. Runs eco1-a and eco1-b took the hit into

@@ -33,3 +33,20 @@ csd_decoder_eco1,setup_slack_ns,0.219975
 csd_decoder_eco1,synth_cells,50158
 csd_decoder_eco1,timed_endpoints,28093
 csd_decoder_eco1,wire_length_um,3.08583e+06
+csd_decoder_lp,bench_decode_cycles,10422
+csd_decoder_lp,bench_overlap_end_ns,540180
+csd_decoder_lp,bench_overlap_start_ns,455363
+csd_decoder_lp,bench_transform_cycles,5735
+csd_decoder_lp,cell_area_um2,781847
+csd_decoder_lp,core_area_um2,4.36975e+06
+csd_decoder_lp,die_area_um2,4.55347e+06
+csd_decoder_lp,excepted_endpoints,3448
+csd_decoder_lp,exceptions,8
+csd_decoder_lp,hold_slack_ns,0.059705
+csd_decoder_lp,max_delays_ns,8
+csd_decoder_lp,period_ns,8.138
+csd_decoder_lp,power_mw,132.303
+csd_decoder_lp,setup_slack_ns,0.103248
+csd_decoder_lp,synth_cells,50107
+csd_decoder_lp,timed_endpoints,28130
+csd_decoder_lp,wire_length_um,3.05497e+06
