@@ -222,7 +222,8 @@ findings.
        give 2.7 mW.
      - moderate
      - The plan gives 2.7 mW and an expected total of 132 mW.
-     - sign-off power of run power-1: 132.37 mW
+     - sign-off power of run power-3: 132.30 mW, of which the gates
+       saved 3.5 mW in the flip-flops (specification, section 13.5)
    * - P2
      - The gate and SRAM tables of the plan were placeholders, so neither
        the gating figure nor the decision to leave the SRAM enables alone
@@ -236,8 +237,9 @@ findings.
        0.29 ns to a trial insertion of 2.824 ns, over the 3.0 ns limit.
      - moderate
      - The tree is built on the patched netlist in every run.
-     - clock report of run power-1: 2.767 ns slow, skew 0.463 ns, before
-       the tap split of section 3 of that record, which is not yet routed
+     - clock report of run power-3 on the routed block, with the tap
+       split: 2.740 ns slow, skew 0.536 ns (run power-1, before the split:
+       2.767 ns, 0.463 ns)
    * - P4
      - The plan said the enable must arrive before the falling edge. The
        kit's gate checks it against the rising edge at its own clock pin,
@@ -245,15 +247,21 @@ findings.
        ``u_entry_gate`` and ``u_window_gate`` cross the die.
      - minor
      - Rule corrected in section 13.2.
-     - sign-off slack in run power-1, clock gating checks included: setup
-       +0.176 ns
+     - sign-off slack in run power-3, clock gating checks included: setup
+       +0.103 ns
    * - P5
      - The plan's 2 mW for fewer wire buffers exceeds what its own counts
        give (838 buffers at 1.14 uW, about 1 mW), and its count of release
        1.1's wire buffers differs from section 12.2.
      - minor
-     - The plan gives about 1 mW. The counts are not reconciled yet.
-     - open
+     - The plan gives about 1 mW. ``make size_table`` counts long-wire
+       buffers by name on every stage's database with one rule for both
+       levels: release 1.0 (and 1.1, which adds none) has 1,932, as in
+       section 12.2 (820 at placement, 1,097 after the tree, 15 at global
+       route), and the revision 1,057 (824, 194, 37 and 2 in repair), so
+       875 fewer and 0.0160 mm2 less. Nearly all of the saving comes in
+       the repair after the tree; the placement counts are nearly equal.
+     - ``make size_table`` on release 1.0 and the revision of run power-2 (runs/power2.rst)
    * - P6
      - Section 3 named only two of the clock gates.
      - minor

@@ -21,12 +21,18 @@ outline, pins, pin order, taps, cells, placement and clock tree are release
 1.0's. It signs off as ``csd_decoder_eco1`` in run full-8. Sections 3 to 11
 give release 1.0's figures, and section 14 gives those that the change moved.
 
+Release 1.2 is an all-layer revision with release 1.1's function, ports,
+pins, pin order, outline and supply taps, and lower power. It signs off as
+``csd_decoder_lp`` in run power-3. Section 15 gives its power, clocks and
+models; the chip changes nothing but the views.
+
 2. Hand-off Views
 -----------------
 
 ``make views`` writes the views below to ``build/views`` from release 1.0's
-repaired database, and to ``build/eco1/views`` from release 1.1's, which it
-builds first when they are out of date. Release 1.1's views need its sign-off
+repaired database, to ``build/eco1/views`` from release 1.1's and to
+``build/lp/views`` from release 1.2's, which it builds first when they are
+out of date. Release 1.2's views hold the same files as release 1.1's. Release 1.1's views need its sign-off
 run first (section 2.2), and add an early model per corner and a listing of
 the port margins.
 
@@ -550,3 +556,58 @@ The worst setup path is the same in both releases, from
 ``u_ldpc.u_arbiter.win_blocked`` to ``u_ldpc.u_sequencer.fetch_done``. In
 release 1.1 new wires beside three of its nets add coupling that takes
 0.055 ns from it.
+
+15. Release 1.2
+---------------
+
+Release 1.2 replaces every layer. Sign-off's frozen check against release
+1.1's final database reads no change in ports, pins, pin order and outline,
+and the ten tap shapes in release 1.2's ``csd_decoder_taps.csv`` equal the
+table of section 5 shape for shape, so sections 3 and 4 and that table hold
+unchanged. The chip takes the new views
+from ``build/lp/views`` (``make lp_views``), and its timing should be run
+again on them, since the block's clock latency and port timing moved. The
+figures below are from run power-3 (runs/power2.rst); the models were
+written and read back in run power-2's folder, whose block is byte for byte
+the same.
+
+Power. The block takes 132.3 mW in the workload's overlap window at the
+typical corner (release 1.1: 157.3 mW), which is about 110 mA per rail at
+1.2 V and 138 mA at 1.25 times. At that margin it drops 1.40% on ``VDD``
+and 1.33% on ``VSS`` within the 2% budget of section 5, and its worst
+supply via array (TopVia1, beside a south tap) carries 51.4% of the DC
+current limit. Eleven more register groups are held by clock gates
+(specification, section 13.3); their enables change no register's loads,
+so the block's function and the interface specification are unchanged.
+
+Clocks. The latencies below replace those of section 6, measured in the
+same way by ``scripts/clock_report.tcl``. ``clk`` arrives about 0.2 ns later
+on average and spreads wider, since the tree below the trunk now uses small
+buffers sized to each subtree.
+
+==========  ======  ========  ========  ========  ========
+Clock       Corner  Min ns    Mean ns   Max ns    Skew ns
+==========  ======  ========  ========  ========  ========
+clk         slow    2.205     2.430     2.740     0.536
+clk         fast    0.897     1.033     1.175     0.279
+ring_clk    slow    0.598     0.618     0.636     0.038
+ring_clk    fast    0.241     0.251     0.260     0.019
+==========  ======  ========  ========  ========  ========
+
+The port budgets still count from the mean arrival at the block's registers
+(section 6), so the chip's tree must reach the clock pin earlier by the new
+mean latency.
+
+Models. The timing models, early models and port margins are written and
+read back as release 1.1's (sections 2.1 to 2.3). ``make views_check`` reads
+every port of the seven groups no better than flat sign-off timing at every
+corner; the smallest setup and hold slacks that the models give in ``func``
+are below.
+
+======  ===============  ================  ===============
+Corner  Setup group      Model setup ns    Model hold ns
+======  ===============  ================  ===============
+slow    ``dec_ready``    0.293             0.338 (``smp_*``)
+typ     ``dec_ready``    1.553             0.173 (``smp_*``)
+fast    ``dec_ready``    2.268             0.071 (``smp_*``)
+======  ===============  ================  ===============

@@ -575,7 +575,7 @@ whole core.
 Of the 6,045 flip-flops, 5,106 are enable registers, built as a multiplexer
 around a flip-flop that is clocked in every cycle. Three clock gates served
 release 1.1: the front end (605 flip-flops, open in 76% of the window's
-cycles), the decoder pipeline (2,808, open 98.5%) and the bin scan maxima
+cycles), the decoder pipeline (2,976, open 98.5%) and the bin scan maxima
 (288, open 2.5%).
 
 13.2 Measures
@@ -683,6 +683,40 @@ it saves. The macros' enables are therefore not changed in release 1.2. The
 simulation counts accesses only. Whether the word of each read is consumed
 was judged from the read schedules of the unit chapters, which issue a read
 only for a word that the next stage takes, and was not traced cycle by cycle.
+
+13.5 Results of Release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check of run power-3 (runs/power2.rst) reads 132.30 mW for
+release 1.2 in the overlap window, 25.03 mW (15.9%) under release 1.1's
+157.33 mW of the same run, against the goal of 135 mW. The table sums
+sign-off's per-instance power by group with ``scripts/power_breakdown.py``
+(``make power_breakdown``); the tables by unit are in ``runs/power2/``.
+
+==========================  ============  ============  ========
+Group (mW)                  Release 1.1   Release 1.2   Change
+==========================  ============  ============  ========
+SRAMs                       71.31         71.31         0.00
+Flip-flops and latches      38.67         35.15         -3.52
+Clock tree buffers          29.28         8.95          -20.33
+Combinational logic         8.82          8.80          -0.02
+Data buffers                7.86          6.28          -1.58
+Delay cells                 1.29          1.66          +0.37
+Clock gates                 0.11          0.15          +0.04
+Total                       157.33        132.30        -25.03
+==========================  ============  ============  ========
+
+Against the plan of section 13.2: the tree saved 20.3 mW (about 21
+planned), the gates 3.5 mW in the flip-flops (about 2.7 planned), and the
+longer buffer distance 1.6 mW in the data buffers (about 1 planned), with
+1,057 long-wire buffers against release 1.0's 1,932 (section 12.2). The
+delay cells took 0.37 mW more: 1,064 hold delay cells against 780, since
+the revision's tree arrives less evenly. The clock tree has 982 buffers of
+10,763 um2, mostly ``sg13g2_buf_2``, against 1,390 of 55,053 um2, mostly
+``sg13g2_buf_16``; with balance cells and gate copies, 1,179 cells of
+13,831 um2 against 1,528 of 57,174 um2 (``make size_table``). Its insertion
+at the slow corner is 2.740 ns with 0.536 ns of skew (release 1.1: 2.305
+and 0.340 ns), within the limits of 3.0 and 0.6 ns.
 
 .. include:: spec/frontend.rst
 

@@ -10,30 +10,96 @@ and a byte-wide register ring on its own clock carries configuration and
 status. The block holds eleven two-port kit SRAMs and about 51,000 placed
 logic cells.
 
-![Routed layout, runs full-5 and full-6](runs/layout.png)
+![Routed layout of release 1.2, run power-3](runs/power2/layout.png)
 
-The picture shows the routed layout of run full-5 after the repair stage,
-which run full-6 shares: the eleven SRAMs in four rows on a 2,464 x 1,848 um
-die, the decoder in the southern channel and the front end in the northern
-one, with the clock pin at the southwest corner. Release 1.1 changes only
-signal wires there, which do not show at this scale.
+The picture shows release 1.2's routed layout of run power-3 after the
+repair stage: the eleven SRAMs in four rows on a 2,464 x 1,848 um die, the
+decoder in the southern channel and the front end in the northern one, with
+the clock pin at the southwest corner. Outline, SRAM places and pins are
+those of releases 1.0 and 1.1 (release 1.0's picture: runs/layout.png).
 
-## Release 1.2, in work
+## Release 1.2
 
 Release 1.2 is an all-layer revision that recovers power with release 1.1's
-function, ports, pins, pin order, outline and supply taps. It adds eleven
-clock gates on idle enable register groups (`eco/low_power.patch`, applied
-by `make` to a copy of release 1.1's sources), builds the clock tree below
-the Metal5 trunk from buffers sized to each subtree's load, and buffers long
-wires only beyond 1,000 um (specification, section 13; `flow/lp/`). Sign-off's
-power check of run power-1 read 132.37 mW in the workload's overlap window,
-against 157.3 mW for release 1.1 and the goal of 135 mW, with setup +0.176 ns
-and hold +0.058 ns. It is not released: that sign-off failed the fanout limit
-at one clock tap, whose fix (a split of such taps) is built only through
-the clock tree, and the frozen check, which ran before release 1.1's
-database existed (runs/power1.rst).
-`make signoff` now builds and signs off all three levels, and has not yet
-been run to its end.
+function, ports, pins, pin order, outline and supply taps, so that chip
+integration changes nothing but the views (doc/integration.rst, section 15).
+It adds eleven clock gates through `csd_clock_gate` on idle enable register
+groups (`eco/low_power.patch`, which `make` applies to a copy of release
+1.1's sources), builds the clock tree below the Metal5 trunk from buffers
+sized to each subtree's load, and buffers long wires only beyond 1,000 um
+(specification, section 13; `flow/lp/`; `signoff/csd_decoder_lp.toml`).
+Release 1.2 is the block of run power-3, built from commit 87df77f
+(runs/power2.rst). The commits after it change no input of the build: one
+mends the views' model check, the others add the run's records.
+
+Run power-3 cloned commit 87df77f into an empty build folder and ran
+`make signoff NUM_CORES=8` in 2:17:22 (exit 0): it built releases 1.0 and 1.1
+in one chain and the revision in another, signed off all three levels, at
+most two at once, and ran every project script on each block, all passing.
+For 14 minutes a CI run shared the machine. The release bars, views and
+read-back of release 1.2 ran on run power-2's folder, whose revision is byte
+for byte the same netlist, DEF and filled GDS:
+
+    make signoff:  SIGNOFF PASS csd_decoder: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+                   SIGNOFF PASS csd_decoder_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+                   SIGNOFF PASS csd_decoder_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+    --release:     SIGNOFF PASS csd_decoder_lp: 31 passed; not applicable: rebuilt, levels, faults
+    make lp_views_check: VIEWS PASS at slow, typ and fast; MODEL PASS: every port of 7 groups reads no better than flat
+
+Releases 1.0 and 1.1 were signed off again in run power-3 with the figures
+of run full-8; their release bars and views were not run again.
+
+| Figure | Release 1.1 | Release 1.2 | Source |
+|---|---|---|---|
+| Power in the overlap window, typical corner | 157.33 mW | 132.30 mW (goal 135) | sign-off power |
+| SRAMs | 71.31 mW | 71.31 mW | `make power_breakdown` |
+| Flip-flops and latches | 38.67 mW | 35.15 mW | `make power_breakdown` |
+| Clock tree buffers | 29.28 mW | 8.95 mW | `make power_breakdown` |
+| Combinational logic | 8.82 mW | 8.80 mW | `make power_breakdown` |
+| Data buffers | 7.86 mW | 6.28 mW | `make power_breakdown` |
+| Delay cells | 1.29 mW | 1.66 mW | `make power_breakdown` |
+| Clock gates | 0.11 mW | 0.15 mW | `make power_breakdown` |
+| Clock tree cells and area | 1,528 cells, 57,174 um2: 1,390 buffers (mostly `sg13g2_buf_16`), 119 balance cells, 19 gate copies | 1,179 cells, 13,831 um2: 982 buffers (mostly `sg13g2_buf_2`), 170 balance cells, 27 gate copies | `make size_table` |
+| Flip-flops behind clock gates | 3,869 in 3 gates (open 76%, 98.5% and 2.5% of cycles) | 4,553 in 14 gates; the 684 of the 11 new gates load in at most 0.61% of cycles | specification, section 13.3 |
+| SRAM accesses in the window | 1,727 to 10,304 reads and 2,231 to 10,249 writes per macro | unchanged: no repeated read, at most 1.7% unchanged writes | specification, section 13.4 |
+| Setup, slow corner | +0.220 ns `func`, +1.858 ns `scan` | +0.103 ns `func`, +1.617 ns `scan` | sign-off |
+| Hold, fast corner | +0.056 ns `func`, +0.071 ns `scan` | +0.060 ns `func`, +0.077 ns `scan` | sign-off |
+| Clock insertion and skew, slow | 2.305 ns, 0.340 ns | 2.740 ns, 0.536 ns (limits 3.0, 0.6) | `scripts/clock_report.tcl` |
+| Clock insertion and skew, fast | 1.065 ns, 0.201 ns | 1.175 ns, 0.279 ns | `scripts/clock_report.tcl` |
+| Slew and capacitance margin, slow | 14.0% slew, 16.4% capacitance | 11.0% slew, 15.6% capacitance (at least 5%) | `make electrical_margin` |
+| Static IR drop at 1.25 x peak | 1.69% `VDD`, 1.60% `VSS` | 1.40% `VDD`, 1.33% `VSS` (at most 2%) | `scripts/current_density.py` |
+| Current density at 1.25 x peak | 61.3% of the DC limit (TopVia1) | 51.4% (TopVia1, beside the same south tap) | `scripts/current_density.py` |
+| Spare cells | 350 free of 387 in 43 groups | 602 in 43 groups of 14, each with an exclusive-OR | `make size_table` |
+| Cell area | 835,538 um2 | 781,847 um2 | sign-off |
+| Placed and routed cells | 51,410 | 50,498 | `make size_table` |
+| Synthesized cells | 50,158 | 50,107 | sign-off |
+| Wire length | 3,085,833 um | 3,054,970 um | sign-off |
+
+The clock tree took 20.3 mW of the saving, the gates 3.5 mW in the
+flip-flops and the longer buffer distance 1.6 mW in the data buffers, with
+1,057 long-wire buffers against 1,932; 1,064 hold delay cells against 780
+cost 0.37 mW (specification, section 13.5). The maps of drop and current
+density at 1.25 times release 1.2's peak are in runs/power2/ (`ir_VDD.png`,
+`ir_VSS.png`, `density_VDD.png`, `density_VSS.png`).
+
+Known weaknesses of release 1.2:
+
+- The clock tree arrives less evenly than release 1.1's: 0.536 ns of skew at
+  the slow corner against the limit of 0.6 ns, with two spare flip-flops the
+  latest sinks. The SRAM read path from `u_ldpc.u_message_1` sets the worst
+  setup slack at +0.103 ns.
+- The SRAM enables are unchanged. Whether each read's word is consumed was
+  judged from the read schedules of the specification's unit chapters, not
+  traced cycle by cycle (specification, section 13.4).
+- Power was judged only in the workload's overlap window at the typical
+  corner, as sign-off judges it.
+- A third mutant survives the revision's bench, which is release 1.1's and
+  is locked for this release: it drops the reset of the metric writer's
+  queue entries, which the revision moved into an always block of their own
+  behind `u_entry_gate`. The four-state reset simulation does not catch it
+  either (it passed with the mutant planted). Whether an entry's reset value
+  can reach the ports before its first write was not proved. The mutant
+  check passes its bar, 28 of 30.
 
 ## Release 1.1
 
@@ -219,12 +285,12 @@ Other targets, all writing to `build/`:
 | `make eco1_sources`, `eco1_synth` | the patched copy of the RTL and bench in `build/eco1/src`, and its synthesis for sign-off's equivalence |
 | `make eco1` | release 1.1's change on release 1.0's database: the window check from placed spares, routed with every other wire kept, in up to three rounds against the antenna rule |
 | `make eco1_fill` | release 1.0's fill, redone within 8 um of the changed wires and guard shapes |
-| `make signoff` | releases 1.0 and 1.1 built in one chain and the revision 1.2 in another, side by side, then all three signed off side by side in both modes with `--record`, then the project's own scripts on every block |
+| `make signoff` | releases 1.0 and 1.1 built in one chain and the revision 1.2 in another, side by side, then release 1.0 and the revision signed off side by side in both modes with `--record`, then release 1.1 beside the revision's scripts, then the releases' scripts; at most two sign-off runs at once, for memory |
 | `make lp_sources` to `lp_fill` | the revision's patched copy and its flow stages, in `build/flow/*/lp` |
 | `make power_estimate` | the workload's enable activity of releases 1.1 and 1.2, and a power estimate on each global route with the gates' measured enables |
 | `make power_breakdown` | sign-off's per-instance power of each level summed by cell group and by unit |
-| `make release` | the release bars of all three levels, after `make signoff`, into `build/signoff/release`, `release_eco1` and `release_lp` |
-| `make views`, `make views_check` | the hand-off views of both releases (GDS, LEF abstract, netlist, SPEF, SDC, Liberty models per corner, pin order and supply taps as CSV; release 1.1 in `build/eco1/views` with early models and port margins) and their read-back at every corner (doc/integration.rst) |
+| `make release` | the release bars of all three levels, after `make signoff`, into `build/signoff/release`, `release_eco1` and `release_lp`, at most two at once |
+| `make views`, `make views_check` | the hand-off views of the three releases (GDS, LEF abstract, netlist, SPEF, SDC, Liberty models per corner, pin order and supply taps as CSV; release 1.1 in `build/eco1/views` and release 1.2 in `build/lp/views`, with early models and port margins) and their read-back at every corner (doc/integration.rst); `make lp_views`, `make lp_views_check` for release 1.2 alone |
 | `make eco1_port_table` | the integration notes' clock and port group tables of release 1.1 from its read-back |
 | `make electrical_margin` | the slew and capacitance margin of every pin in sign-off's reading, in every mode and corner, failing under 5% |
 | `make fill_coupling` | the worst paths with the GDS's metal fill extracted as grounded tiles, against no fill |
