@@ -193,8 +193,17 @@ these runs; their release bars and views are those of run full-8
   survives the revision's locked bench (28 of 30 mutants killed, release
   1.1: 29 of 30); the revision moved those entries into an always block of
   their own behind ``u_entry_gate``. ``scripts/four_state/four_state.py`` on
-  a copy with the mutant planted passed as well, so no project check kills
-  it yet.
+  a copy with the mutant planted passed as well. The entries are read only
+  where their valid flag is set, so ``make prove_writer`` was written: it
+  proves the mutant's outputs equal to the writer's after reset (abc pdr,
+  unbounded, 39 s), and fails with a counterexample in 2 steps when the
+  valid flags lose their reset too:
+
+      PROOF PASS survivor mutant: 8 assertions hold, unbounded (abc pdr), 39 s
+      PROOF FAIL valid mutant: counterexample, see .../proofs_writer_valid/writer_entry.log
+
+  The proof models the entry gate as passing every clock edge, since the
+  entries change only on the gate's enable; the gate was not in the proof.
 
 Not checked: the skew that the spare flip-flops add was not taken out of the
 tree, since they are part of it. The power was judged only on the workload's

@@ -103,3 +103,17 @@ power_estimate: $(STAMPS)/eco1_sources.done $(STAMPS)/lp_sources.done
 	  grep -q "^POWER estimate" $(ESTIMATE_OUT)/$${variant}_power.log || exit 1; \
 	  grep -E "^(Clock|Sequential|Total) |^POWER estimate" $(ESTIMATE_OUT)/$${variant}_power.log; \
 	done
+
+# -----------------------------------------------------------------------------
+# Proof of the metric writer's surviving mutant
+# -----------------------------------------------------------------------------
+
+# The revision's bench leaves alive a mutant that drops the reset of the
+# metric writer's queue entries. The proof shows that the writer's outputs
+# are the same with and without that reset, and that dropping the valid
+# flags' reset as well is caught.
+.PHONY: prove_writer
+
+prove_writer: $(STAMPS)/lp_sources.done
+	scripts/proofs/prove_writer.py --root build/lp/src
+	! scripts/proofs/prove_writer.py --root build/lp/src --mutant valid --out build/proofs_writer_valid

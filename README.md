@@ -96,10 +96,17 @@ Known weaknesses of release 1.2:
 - A third mutant survives the revision's bench, which is release 1.1's and
   is locked for this release: it drops the reset of the metric writer's
   queue entries, which the revision moved into an always block of their own
-  behind `u_entry_gate`. The four-state reset simulation does not catch it
-  either (it passed with the mutant planted). Whether an entry's reset value
-  can reach the ports before its first write was not proved. The mutant
-  check passes its bar, 28 of 30.
+  behind `u_entry_gate`. The four-state reset simulation passed with the
+  mutant planted as well. `make prove_writer` proves with SymbiYosys (abc
+  pdr, unbounded, about 40 s) that the writer's outputs are the same with
+  and without that reset: `full`, `pending` and `mw_valid` in every cycle
+  after reset, and the write port's address, lane and data whenever
+  `mw_valid` is high, for any entry contents at power-up. It assumes the
+  writer's own rule of no push into a full queue, and models the entry gate
+  as passing every clock edge, which gives the same contents since the
+  entries change only on the gate's enable; the gate itself was not in the
+  proof. Dropping the valid flags' reset as well fails the proof at once.
+  The mutant check passes its bar, 28 of 30.
 
 ## Release 1.1
 
@@ -298,6 +305,7 @@ Other targets, all writing to `build/`:
 | `make size_table` | the specification's table of cells and area by unit and by physical stage |
 | `make rc_correlation` | the flow's global-route wire estimate against the routed block's extraction, per layer and for the long nets between the channels |
 | `make prove_bridge` | the bridge proof above |
+| `make prove_writer` | the proof that release 1.2's surviving metric writer mutant changes no output of the writer, and that a worse mutant fails it |
 
 Required tools: the `signoff` sign-off command (the only sign-off that counts),
 Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
