@@ -279,7 +279,7 @@ the benches of releases 1.1 and 1.2 on their patched copies
 `signoff/csd_decoder_lp.toml`), the flows of release 1.0 and the revision
 through global placement side by side, the floorplan and scan target check
 on both, and `signoff run --early` on both placed databases. A clean clone of
-1162423 passed it through `.ci/run` in 647 s at the default 8 threads, with
+463c43a passed it through `.ci/run` in 625 s at the default 8 threads, with
 an empty HOME.
 
 Other targets, all writing to `build/`:
