@@ -710,8 +710,8 @@ Against the plan of section 13.2: the tree saved 20.3 mW (about 21
 planned), the gates 3.5 mW in the flip-flops (about 2.7 planned), and the
 longer buffer distance 1.6 mW in the data buffers (about 1 planned), with
 1,057 long-wire buffers against release 1.0's 1,932 (section 12.2). The
-delay cells took 0.37 mW more: 1,064 hold delay cells against 780, since
-the revision's tree arrives less evenly. The clock tree has 982 buffers of
+delay cells took 0.37 mW more: 1,064 hold delay cells against 780, with
+more clock skew (the cause was not isolated). The clock tree has 982 buffers of
 10,763 um2, mostly ``sg13g2_buf_2``, against 1,390 of 55,053 um2, mostly
 ``sg13g2_buf_16``; with balance cells and gate copies, 1,179 cells of
 13,831 um2 against 1,528 of 57,174 um2 (``make size_table``). Its insertion

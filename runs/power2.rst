@@ -101,7 +101,8 @@ The causes, each with the lines that show it:
   20,911 um2 in the revision (``placement 824, clock tree 194, global
   route 37, repair 2``).
 - The delay cells grew by 0.37 mW: the revision has 1,064 hold delay cells
-  against 780, since its tree is less balanced (section 4).
+  against 780. Its tree has more skew (section 4), which is the likely
+  cause; that was not isolated.
 
 The SRAMs' 71.31 mW are unchanged, as the plan expected (specification,
 section 13.4).
@@ -162,9 +163,10 @@ read them back. The first read-back stopped in the model check:
     MODEL FAIL: build/signoff/csd_decoder_lp/timing/func/slow_1p08V_125C/setup.rpt:952: ring_clk drive 0.0969 ns differs from 0.0877 ns
 
 Sign-off's report of the revision lists a path to ``ring_out_data[7]``,
-whose capture is the output delay's reference pin; the timer takes that pin's
-arrival on the launch side, so the clock port's step there is the late
-value. No earlier report listed such a path. Commit 2851a11 reads no capture
+whose capture is the output delay's reference pin; on that path the timer
+gave the clock port's capture step the late value, which the check expected
+only on the launch side. No earlier report listed a path to an output
+port, and this is the only one in the revision's slow-corner reports. Commit 2851a11 reads no capture
 side on paths to output ports; an altered capture value on a path to a
 register still fails the check. The read-back then passed:
 

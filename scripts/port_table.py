@@ -205,9 +205,10 @@ PORT_STEP = re.compile(rf"^.*?\s({NUMBER})\s+{NUMBER} \^ (\S+) \(in\)$")
 
 # The clock port's step in a path is the delay of the SDC's driving cell,
 # derated early or late. Launch is late for setup and early for hold. A path
-# to an output port is captured at the output delay's reference pin, whose
-# arrival the timer takes on the launch's side, so its capture side is not
-# read.
+# to an output port is captured at the output delay's reference pin, not at
+# a register, and in the one such path that a sign-off report has listed
+# (release 1.2, ring_out_data[7], setup at the slow corner) the timer gave
+# that capture the late value. The capture side of such paths is not read.
 PATH_END_OUTPUT = re.compile(r"^Endpoint: \S+ \(output port")
 
 

@@ -8,10 +8,9 @@ import difflib
 import json
 import pathlib
 import re
-import shutil
-import subprocess
 import sys
-import time
+
+import sby_job
 
 HERE = pathlib.Path(__file__).resolve().parent
 PROJECT = HERE.parent.parent
@@ -26,9 +25,7 @@ ASSERTS = 8
 ASSUMES = 13
 
 
-def finish(passed, message):
-    print(f"PROOF {'PASS' if passed else 'FAIL'} {message}")
-    sys.exit(0 if passed else 1)
+finish = sby_job.finish
 
 
 # -----------------------------------------------------------------------------
@@ -50,9 +47,7 @@ root = pathlib.Path(args.root).resolve()
 work = pathlib.Path(args.out).resolve()
 work.mkdir(parents=True, exist_ok=True)
 
-for tool in ("sby", "yosys", "yosys-abc"):
-    if shutil.which(tool) is None:
-        finish(False, f"{tool} is not on PATH")
+sby_job.check_tools()
 
 sources = [root / "rtl" / name for name in RTL_FILES]
 for path in sources + [MITER, CLOCKS]:
@@ -95,45 +90,16 @@ sys.stdout.writelines(difflib.unified_diff(lines, mutant, "rtl/csd_reg_bridge.sv
 # it needs equal initial values to do so. With unknown power-up contents it
 # merges little and the search takes about ten times longer.
 power_up = "setundef -zero -init\n" if args.power_up == "zero" else ""
-read_files = " ".join(path.name for path in sources + [mutant_path, MITER])
 
-job = work / f"{TASK}.sby"
-job.write_text(f"""[options]
-mode prove
-multiclock on
-timeout {args.timeout}
-
-[engines]
-abc scorr; pdr
-
-[script]
-read_verilog -formal {CLOCKS.name}
-read_slang {read_files} --top csd_bridge_miter
-prep -top csd_bridge_miter
-{power_up}
-[files]
-""" + "".join(f"{path}\n" for path in [CLOCKS] + sources + [mutant_path, MITER]))
-
-log_path = work / f"{TASK}.log"
-started = time.monotonic()
-try:
-    result = subprocess.run(["sby", "-f", "-d", str(work / TASK), str(job)], cwd=work,
-                            capture_output=True, text=True, timeout=args.timeout + 60)
-except subprocess.TimeoutExpired:
-    finish(False, f"sby did not end within {args.timeout + 60} s")
-seconds = time.monotonic() - started
-log_path.write_text(result.stdout + result.stderr)
-log = log_path.read_text()
+status, returncode, log, log_path, seconds = sby_job.run(
+    work, TASK, "abc scorr; pdr", "csd_bridge_miter", [CLOCKS], sources + [mutant_path, MITER],
+    args.timeout, power_up)
 
 # -----------------------------------------------------------------------------
 # Result
 # -----------------------------------------------------------------------------
 
-done = re.findall(r"DONE \((\w+), rc=(\d+)\)", log)
 returned = re.findall(r"summary: engine_0 \(abc pdr\) returned (\w+)", log)
-if len(done) != 1:
-    finish(False, f"no single DONE line in {log_path}")
-status = done[0][0]
 
 witness = work / TASK / "model" / "design_aiger.ywa"
 if status in ("PASS", "FAIL") and witness.is_file():
@@ -146,7 +112,7 @@ elif status in ("PASS", "FAIL"):
     finish(False, f"missing {witness}")
 
 setting = f"{args.mutant} mutant, {args.power_up} power-up"
-if status == "PASS" and returned == ["PASS"] and result.returncode == 0:
+if status == "PASS" and returned == ["PASS"] and returncode == 0:
     finish(True, f"{setting}: {ASSERTS} assertions hold, unbounded (abc pdr), {seconds:.0f} s")
 
 if status == "FAIL":
@@ -157,4 +123,4 @@ if status == "FAIL":
     where = f", trace {work / trace[0]}" if trace else ", no trace written"
     finish(False, f"{setting}: counterexample{where}")
 
-finish(False, f"{setting}: sby ended with {status} (rc={result.returncode}), see {log_path}")
+finish(False, f"{setting}: sby ended with {status} (rc={returncode}), see {log_path}")

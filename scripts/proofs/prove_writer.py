@@ -13,10 +13,8 @@
 import argparse
 import pathlib
 import re
-import shutil
-import subprocess
-import sys
-import time
+
+import sby_job
 
 HERE = pathlib.Path(__file__).resolve().parent
 PROJECT = HERE.parent.parent
@@ -28,9 +26,7 @@ TASK = "writer_entry"
 ASSERTS = 8
 
 
-def finish(passed, message):
-    print(f"PROOF {'PASS' if passed else 'FAIL'} {message}")
-    sys.exit(0 if passed else 1)
+finish = sby_job.finish
 
 
 parser = argparse.ArgumentParser()
@@ -45,9 +41,7 @@ root = pathlib.Path(args.root).resolve()
 work = pathlib.Path(args.out).resolve()
 work.mkdir(parents=True, exist_ok=True)
 
-for tool in ("sby", "yosys", "yosys-abc"):
-    if shutil.which(tool) is None:
-        finish(False, f"{tool} is not on PATH")
+sby_job.check_tools()
 
 writer = root / "rtl" / "csd_metric_writer.sv"
 for path in (writer, MITER, CLOCKS, GATE):
@@ -74,47 +68,16 @@ mutant_path.write_text(mutant)
 # Proof job
 # -----------------------------------------------------------------------------
 
-sources = [GATE, writer, mutant_path, MITER]
-job = work / f"{TASK}.sby"
-job.write_text(f"""[options]
-mode prove
-multiclock on
-timeout {args.timeout}
-
-[engines]
-abc pdr
-
-[script]
-read_verilog -formal {CLOCKS.name}
-read_slang {' '.join(path.name for path in sources)} --top csd_writer_miter
-prep -top csd_writer_miter
-
-[files]
-""" + "".join(f"{path}\n" for path in [CLOCKS] + sources))
-
-log_path = work / f"{TASK}.log"
-started = time.monotonic()
-try:
-    result = subprocess.run(["sby", "-f", "-d", str(work / TASK), str(job)], cwd=work,
-                            capture_output=True, text=True, timeout=args.timeout + 60)
-except subprocess.TimeoutExpired:
-    finish(False, f"sby did not end within {args.timeout + 60} s")
-seconds = time.monotonic() - started
-log_path.write_text(result.stdout + result.stderr)
-log = log_path.read_text()
-
-done = re.findall(r"DONE \((\w+), rc=(\d+)\)", log)
-if len(done) != 1:
-    finish(False, f"no single DONE line in {log_path}")
-status = done[0][0]
+status, returncode, log, log_path, seconds = sby_job.run(
+    work, TASK, "abc pdr", "csd_writer_miter", [CLOCKS], [GATE, writer, mutant_path, MITER], args.timeout)
 asserts = len(re.findall(r'parameter \\FLAVOR "assert"', (work / TASK / "model" / "design.il").read_text())) \
     if (work / TASK / "model" / "design.il").is_file() else None
 
 setting = f"{args.mutant} mutant"
 if asserts != ASSERTS:
     finish(False, f"{setting}: {asserts} assertions in the model, expected {ASSERTS}")
-if status == "PASS" and result.returncode == 0:
+if status == "PASS" and returncode == 0:
     finish(True, f"{setting}: {ASSERTS} assertions hold, unbounded (abc pdr), {seconds:.0f} s")
 if status == "FAIL":
     finish(False, f"{setting}: counterexample, see {log_path}")
-finish(False, f"{setting}: sby ended with {status} (rc={result.returncode}), see {log_path}")
+finish(False, f"{setting}: sby ended with {status} (rc={returncode}), see {log_path}")

@@ -77,8 +77,8 @@ of run full-8; their release bars and views were not run again.
 
 The clock tree took 20.3 mW of the saving, the gates 3.5 mW in the
 flip-flops and the longer buffer distance 1.6 mW in the data buffers, with
-1,057 long-wire buffers against 1,932; 1,064 hold delay cells against 780
-cost 0.37 mW (specification, section 13.5). The maps of drop and current
+1,057 long-wire buffers against 1,932; the delay cells, 1,064 for hold
+against 780, took 0.37 mW more (specification, section 13.5). The maps of drop and current
 density at 1.25 times release 1.2's peak are in runs/power2/ (`ir_VDD.png`,
 `ir_VSS.png`, `density_VDD.png`, `density_VSS.png`).
 
