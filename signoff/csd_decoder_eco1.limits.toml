@@ -127,3 +127,10 @@ max    = 7000
 [[goal]]
 figure = "die_area_um2"
 max    = 4560000
+
+# The same 52% of the core taken by the cells and the SRAMs, to the nearest
+# percent, in the block as signed off
+[[goal]]
+figure = "utilisation_pct"
+min    = 51.5
+max    = 52.5
