@@ -156,7 +156,7 @@ design as built. The table gives the outcome.
      - serious
      - Each chip is filtered before the multiply with taps 1/4, 1/2, 1/4
        centred on its first sample, then dechirped once. The model gives the
-       whole peak in bin 2v for every value v, with at most 0.0012 bin of
+       whole peak in bin 2v for every value v, with at most 0.0032 bin of
        offset.
      - reference model sweep, runs ``fe_basic`` and ``fe_pos49``
    * - S2

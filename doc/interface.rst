@@ -8,10 +8,11 @@ Interface
 The block ``csd_decoder`` has three functional interfaces, each on its own
 edge: the sample stream from the RF front end on the main clock, the decoded
 stream to the MAC on the main clock, and the register ring on ``ring_clk``.
-Every input is registered at the boundary and every output comes from a
-flip-flop. The ports are listed below. Budgets count from the mean clock
-arrival at the port registers, and a reset value holds while the domain is in
-reset and until the logic first drives the port.
+Every input except ``dec_ready`` is registered at the boundary, and every
+output comes from a flip-flop. ``dec_ready`` steers the output stream in the
+cycle in which it is sampled. The ports are listed below. Budgets count from
+the mean clock arrival at the port registers, and a reset value holds while
+the domain is in reset and until the logic first drives the port.
 
 ==================  ===  =====  ==========  ===================  ==============
 Port                Dir  Width  Clock       Budget in ``func``   Reset value
@@ -78,7 +79,9 @@ symbol 227 the front end ignores samples until the next ``smp_sof``.
 Samples are taken only while ``CONTROL.fe_enable`` is 1. Clearing it ends the
 frame in progress, and the symbol that was filling is dropped. A ``smp_sof``
 inside a frame starts a new frame at symbol 0 and drops the symbol that was
-filling.
+filling. A frame that ends before symbol 227 keeps its half of the posterior
+memory owned by the front end, undecoded, until the next frame takes it over
+or a main reset.
 
 4. Decoded Stream
 -----------------
@@ -92,7 +95,8 @@ effect while ``dec_valid`` is low.
 Bit ``k`` of word ``m`` is information bit ``32m + k``. ``dec_last`` is high
 with word 31 only. ``dec_err`` has the same value on all 32 words of a frame,
 and it is 1 when the decode ended at its iteration limit without a valid
-codeword. The frame's half of the posterior memory is released when word 31
+codeword. The frame's half of the posterior memory is free, and DECODE_RESULT
+and DECODE_CYCLES show the decode, from the second cycle after word 31
 transfers.
 
 5. Registers
@@ -162,6 +166,8 @@ Bit    Command    Accepted when
 3      release    the half is ring-owned and not being decoded; it becomes free
 =====  =========  ===========================================================
 
+DECODE_CYCLES and the stall cycles of DECODE_RESULT saturate at 0xFFFF.
+
 TRANSFORM_CYCLES counts ``clk`` cycles from the front end's acceptance of the
 last sample of a symbol (two cycles after that sample is on ``smp_*``) to the
 end of the next bin scan to finish. At the allowed sample rate (at most one
@@ -215,11 +221,12 @@ to 15 cycles blocked on a pending write-back, then up to 31 cycles of waiting
 and the slot itself (section 8).
 
 A response is sent as six back-to-back bytes between forwarded packets. It
-starts only when ``ring_in`` has carried no byte for six cycles, in cycles
-``k - 5`` to ``k``, and no packet is partly received. Its header is then on
-``ring_out`` in cycle ``k + 2``, and a byte arriving in cycle ``k + 1`` leaves
-right after the response. A ring that never has such a gap holds the response
-back.
+starts only when no packet is partly received and ``ring_in`` has carried no
+byte that the node forwards for six cycles, in cycles ``k - 5`` to ``k``. Its
+header is then on ``ring_out`` in cycle ``k + 2``, and a byte arriving in cycle
+``k + 1`` leaves right after the response. A request that is refused while an
+access is held counts as forwarded, because its bytes leave in their own
+slots. A ring that never has such a gap holds the response back.
 
 The node holds one access at a time. Let the last byte of its response be on
 ``ring_out`` in cycle ``m``. A request for the node whose header arrives after
@@ -229,10 +236,12 @@ error response (header 0xA0 for a read, 0xE0 for a write) with its address and
 data unchanged. A header in cycle ``m - 1`` or later is taken as a new access.
 
 The access is answered with the error flag at once, with no crossing, when the
-main domain is not seen out of reset at the request's last byte. An access
-whose header arrives after ``rst_n`` has risen, while the node holds no other
-access, is executed. The causes of an error response are listed below. An
-access with an error response changed nothing, except in the last case.
+main domain is not seen out of reset at the request's last byte. On an idle
+ring the header of that response is on ``ring_out`` 4 cycles after the last
+request byte was on ``ring_in``. An access whose header arrives after
+``rst_n`` has risen, while the node holds no other access, is executed. The
+causes of an error response are listed below. An access with an error
+response changed nothing, except in the last case.
 
 ==============================================  ==========================
 Cause                                           Effect

@@ -150,8 +150,9 @@ applied to symbol k+1. The measured figures are in the unit chapters and in the
 verification section.
 
 The decoder reads one posterior word per cycle. An iteration is 16 layers of 4
-passes of 8 reads, 512 reads. The largest iteration count that fits the
-deadline at 16 lanes is 43, and the register is clamped to it.
+passes of 8 reads, 512 reads. With no other decode ahead of the frame's, the
+largest iteration count that fits the deadline at 16 lanes is 43 (chapter
+"LDPC Code and Decoder", section 8), and the register is clamped to it.
 
 5.1 Register Access Timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,7 +203,9 @@ budgeted.
 
 The port budgets count from the mean clock arrival at the registers. Inputs
 ``smp_*`` have 3.3 ns, the decoded stream 4.4 ns each way, and the ring ports
-half of the ring period. Every port is registered at the boundary.
+half of the ring period. Every port except ``dec_ready`` is registered at the
+boundary. ``dec_ready`` steers the output stream in the cycle in which it is
+sampled.
 
 7. Floorplan
 ------------
@@ -611,7 +614,7 @@ group of sinks (free flip-flops, each clock gate's flip-flops, SRAMs) has a
 subtree of ``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` sized for its
 load and wire. ``sg13g2_buf_16`` is used only for a load above 0.60 pF. Each
 clock gate is copied at every tap that has its sinks, and a copy drives up to
-0.040 pF itself and a larger load through a buffer beside it. The skew of the
+0.0375 pF itself and a larger load through a buffer beside it. The skew of the
 tree is judged on global route parasitics, since the placement estimate reads
 release 1.1's tree at 0.656 ns where the routed block reads 0.332 ns.
 

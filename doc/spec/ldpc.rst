@@ -369,6 +369,12 @@ decode measured 10,405 cycles at 20 iterations and 22,181 cycles at 43, from
 the request taken to the last word accepted, which are the lower ends of the
 first two rows. The testbench workload reports its own ``decode_cycles``.
 
+A decode requested ahead of the frame's is served first, and the frame waits
+for the whole of it. At 16 lanes an iteration takes at most 544 cycles with
+its port slots, so the two decodes end within 2 x (544 n + 165) cycles at a
+limit of ``n`` iterations. The deadline then holds up to MAX_ITER 21 (23,178
+cycles), and from MAX_ITER 22 (24,266 cycles) the budget exceeds it.
+
 9. Output
 ---------
 

@@ -305,11 +305,15 @@ after ``spectrum_done`` of its symbol 0 (section 2.5). It takes the lowest
 FREE half, which becomes FILLING, and all metrics of the frame go to that
 half. If no half is FREE the frame is dropped whole. None of its metrics is
 written, no decode is requested for it, and the sticky ``overrun`` bit is set.
+Its symbols are still transformed and scanned, and update the loop,
+LAST_SYMBOL and TRANSFORM_CYCLES.
 
 If symbol 0 of a new frame arrives while the previous frame still holds a half
 in FILLING, the new frame takes over that half. The previous frame has lost
 its remaining symbols and is never decoded, and any of its metrics still
-queued are written before the new frame's, which overwrite them.
+queued are written before the new frame's, which overwrite them. A frame that
+ends before symbol 227 keeps its half FILLING, undecoded, until the next frame
+takes it over or a main reset.
 
 After the metrics of symbol 227 are queued the half becomes CLOSING. In the
 first cycle in which the queue holds no entry tagged with that half, the half
