@@ -216,9 +216,11 @@ domain, and the node later sends one response. For a register other than
 WIN_DATA, on an idle ring, the response header is on ``ring_out`` 8 or 9 cycles
 after the last request byte was on ``ring_in``, depending on how the two clocks
 and the synchronizers line up. A WIN_DATA access takes longer by the time the
-posterior port needs. During a decode that is up to about 50 ``clk`` cycles: up
-to 15 cycles blocked on a pending write-back, then up to 31 cycles of waiting
-and the slot itself (section 8).
+posterior port needs, which is the same for reads and writes. With the decoder
+idle that is 8 ``clk`` cycles (specification, section 5.1). During a decode it
+is up to about 55 ``clk`` cycles: up to 15 cycles blocked on a pending
+write-back, up to 31 cycles of waiting, the slot itself, and 5 cycles from the
+grant to the acknowledge (sections 7 and 8).
 
 A response is sent as six back-to-back bytes between forwarded packets. It
 starts only when no packet is partly received and ``ring_in`` has carried no
@@ -271,13 +273,18 @@ request only while the synchronized acknowledge is low.
 
 The main side executes an access only while the synchronized request is high.
 Every side effect (a register write, a W1C clear, a half command, the posterior
-port taking a window access, a WIN_ADDR step) happens in such a cycle, and the
-acknowledge rises in the cycle of the commit or after it. A window read that
-was abandoned still waits for its data before the main side takes the next
-access. The main side reports itself alive four ``clk`` cycles after its reset
-ends, and from then on it executes only requests that rose after it had seen
-the request low. A request that is already high at that point was raised before
-or during the reset. It is answered with the error flag and never executed.
+port taking a window access, a WIN_ADDR step) happens in such a cycle, the
+commit, and the acknowledge rises in the cycle of the commit or after it. A
+WIN_DATA access is acknowledged 5 cycles after posterior port A grants it. A
+WIN_DATA write that the port has taken is written whatever the ring does, 2
+cycles after its grant, and a main reset before then clears it. Its acknowledge
+comes only once the macro holds the word, so a write with a normal response is
+always in the memory. A window access that was abandoned still waits for its
+return before the main side takes the next access. The main side reports itself
+alive four ``clk`` cycles after its reset ends, and from then on it executes
+only requests that rose after it had seen the request low. A request that is
+already high at that point was raised before or during the reset. It is
+answered with the error flag and never executed.
 
 The outcome of a reset while the node holds an access is given below for every
 phase of the handshake.
@@ -291,9 +298,12 @@ ring reset after the main side took the request     abandoned, or committed in t
                                                     main side sees the request fall
                                                     (no response either way)
 main reset before the main side took the request    not executed, error response
+main reset after the port took a WIN_DATA write,    not executed, error response
+before it wrote the word
 main reset after the acknowledge was seen           executed, normal response
 main reset between commit and acknowledge seen      executed before the reset, error
-                                                    response
+(for a WIN_DATA write, between the word written     response
+and the acknowledge seen)
 main reset that ends before the request rises       executed after the reset, normal
                                                     response
 ==================================================  ================================

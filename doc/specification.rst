@@ -178,12 +178,19 @@ Decoder's first read granted                      c + 5
 WIN_DATA access taken by posterior port A         c + 1
 Its grant with the decoder idle                   c + 3
 Its grant while the decoder reads every cycle     c + 33
+Word of a WIN_DATA write in the macro             grant + 2
+WIN_DATA access acknowledged                      grant + 5
 ================================================  ===========
 
 Read ``n`` of a decode is then granted in cycle ``c + 5 + n``, later by one
 cycle for every slot that a window access or a metric write has taken. The
 grant at ``c + 33`` follows the 31 cycles of waiting of the interface
-specification, section 8, and holds for a word with no write-back pending.
+specification, section 8, and holds for a word with no write-back pending. A
+window write is acknowledged along the read return path, so reads and writes
+are acknowledged in ``c + 8`` with the decoder idle and in ``c + 38`` while it
+reads every cycle. A main reset asserted up to the cycle after the grant (in
+``c + 4`` or earlier with the decoder idle) loses the write, and its response
+carries the error flag.
 
 6. Timing Budgets
 -----------------
