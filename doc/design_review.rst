@@ -267,3 +267,49 @@ findings.
      - minor
      - Section 3 names the bin scan gate and points to section 13.3.
      - specification, section 3
+
+5. Release 1.3 Review
+---------------------
+
+Release 1.3's change (``eco/window_write.patch``) was reviewed against the
+requirements, the interface specification and the specification, section
+5.1. Every main-reset and ring-reset case of the interface specification,
+section 7, was simulated on copies of releases 1.2 and 1.3 with the decoder
+idle and decoding, and the other accesses were traced in the RTL. No write
+with a normal response was lost in release 1.3. The table gives the two
+findings, both in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The interface specification gave window reads and writes the same
+       time during a decode. A write there goes to the other half, which
+       has no pending write-back, and is acknowledged by ``c + 38``, while a
+       read of the half in decode can take until ``c + 53``. The erratum
+       gave up to about 50 cycles between acknowledge and write in releases
+       1.0 to 1.2, where the true figure is 34.
+     - minor
+     - Interface section 6.3 gives writes their own bound and the refused
+       write's answer, and the erratum gives 34 cycles.
+     - bench ``reset_main``, decoding case: the word is written from a fall
+       in ``c + 35`` on, and the first normal response comes at ``c + 43``
+   * - W2
+     - A main reset reaches the port's enable register through its
+       asynchronous clear, within the 8 ns maximum delay of the reset path
+       and untimed against ``clk``. A reset late in the cycle after the
+       grant can therefore still leave the word written, or undefined where
+       the enable falls inside the macro's hold window, and the documents
+       said the word was then unchanged.
+     - minor
+     - Specification section 5.1 states the uncertainty. The response
+       carries the error flag in each case, so a write with a normal
+       response is still always in the memory.
+     - not covered by simulation, since the kit's SRAM model runs without
+       timing checks; shown by tracing the reset path

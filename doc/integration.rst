@@ -511,23 +511,24 @@ and load ``win_checked`` through its scan multiplexer, and only Metal1 to
 Metal5 and their vias changed (runs/eco1.rst). The interface specification
 is unchanged.
 
-Releases 1.0 to 1.2 have a second functional erratum, which release 1.3
-fixes. They acknowledge a ring window write (``WIN_DATA``) in the cycle in
-which posterior port A takes it into its request register, but the macro
-writes the word only 2 cycles after the port's grant: 4 cycles after the
-acknowledge with the decoder idle, and up to about 50 cycles after it during
-a decode. A main reset (``rst_n``) asserted in between
-clears the request register, so the word is lost, and the response can
-already have carried no error flag. With those releases, software that
-asserts ``rst_n`` must treat the last window write before the reset as
-possibly lost and write it again.
+Releases 1.0 to 1.2 have a second functional erratum, which release 1.3 fixes.
+They acknowledge a ring window write (``WIN_DATA``) in the cycle in which
+posterior port A takes it into its request register, but the macro writes the
+word only 2 cycles after the port's grant: 4 cycles after the acknowledge with
+the decoder idle, and up to 34 cycles after it during a decode. A main reset
+(``rst_n``) asserted in between clears the request register, so the word is
+lost, and the response can already have carried no error flag. With those
+releases, software that asserts ``rst_n`` must treat the last window write
+before the reset as possibly lost and write it again.
 
-Release 1.3 acknowledges a window write only when its grant has come back
-along the read return path, 5 cycles after the grant, as a window read is
-acknowledged. A write with a normal response is then always in the memory,
-and a main reset before the macro's write gives an error response with the
-word unchanged (interface specification, sections 6.3 and 7). Window writes
-take 7 ``clk`` cycles longer than in release 1.2, as long as window reads.
+Release 1.3 acknowledges a window write only when its grant has come back along
+the read return path, 5 cycles after the grant, as a window read is
+acknowledged. A write with a normal response is then always in the memory, and
+a main reset before the macro's write gives an error response (interface
+specification, sections 6.3 and 7, and specification, section 5.1, for a reset
+close to the write's clock edge). Window writes take 7 ``clk`` cycles longer
+than in release 1.2 with the decoder idle, and up to 37 cycles longer during a
+decode.
 
 13. Sources of the Figures
 --------------------------

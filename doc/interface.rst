@@ -216,11 +216,13 @@ domain, and the node later sends one response. For a register other than
 WIN_DATA, on an idle ring, the response header is on ``ring_out`` 8 or 9 cycles
 after the last request byte was on ``ring_in``, depending on how the two clocks
 and the synchronizers line up. A WIN_DATA access takes longer by the time the
-posterior port needs, which is the same for reads and writes. With the decoder
-idle that is 8 ``clk`` cycles (specification, section 5.1). During a decode it
-is up to about 55 ``clk`` cycles: up to 15 cycles blocked on a pending
-write-back, up to 31 cycles of waiting, the slot itself, and 5 cycles from the
-grant to the acknowledge (sections 7 and 8).
+posterior port needs. With the decoder idle that is 8 ``clk`` cycles for a read
+and a write (specification, section 5.1). During a decode a read takes up to
+about 55 ``clk`` cycles: up to 15 cycles blocked on a pending write-back, up to
+31 cycles of waiting, the slot itself, and 5 cycles from the grant to the
+acknowledge (sections 7 and 8). A write during a decode goes to the other half,
+which has no pending write-back, so it takes up to 38 cycles. A refused write
+is answered in the cycle after the main side sees it.
 
 A response is sent as six back-to-back bytes between forwarded packets. It
 starts only when no packet is partly received and ``ring_in`` has carried no
@@ -275,16 +277,16 @@ The main side executes an access only while the synchronized request is high.
 Every side effect (a register write, a W1C clear, a half command, the posterior
 port taking a window access, a WIN_ADDR step) happens in such a cycle, the
 commit, and the acknowledge rises in the cycle of the commit or after it. A
-WIN_DATA access is acknowledged 5 cycles after posterior port A grants it. A
-WIN_DATA write that the port has taken is written whatever the ring does, 2
-cycles after its grant, and a main reset before then clears it. Its acknowledge
-comes only once the macro holds the word, so a write with a normal response is
-always in the memory. A window access that was abandoned still waits for its
-return before the main side takes the next access. The main side reports itself
-alive four ``clk`` cycles after its reset ends, and from then on it executes
-only requests that rose after it had seen the request low. A request that is
-already high at that point was raised before or during the reset. It is
-answered with the error flag and never executed.
+WIN_DATA access that posterior port A takes is acknowledged 5 cycles after its
+grant. A WIN_DATA write that the port has taken is written whatever the ring
+does, 2 cycles after its grant, and a main reset before then clears it. Its
+acknowledge comes only once the macro holds the word, so a write with a normal
+response is always in the memory. A window access that was abandoned still
+waits for its return before the main side takes the next access. The main side
+reports itself alive four ``clk`` cycles after its reset ends, and from then on
+it executes only requests that rose after it had seen the request low. A
+request that is already high at that point was raised before or during the
+reset. It is answered with the error flag and never executed.
 
 The outcome of a reset while the node holds an access is given below for every
 phase of the handshake.

@@ -190,7 +190,11 @@ window write is acknowledged along the read return path, so reads and writes
 are acknowledged in ``c + 8`` with the decoder idle and in ``c + 38`` while it
 reads every cycle. A main reset asserted up to the cycle after the grant (in
 ``c + 4`` or earlier with the decoder idle) loses the write, and its response
-carries the error flag.
+carries the error flag. The reset clears the port's enable register
+asynchronously, within the 8 ns maximum delay of the reset path and untimed
+against ``clk``, so a reset asserted late in that cycle can still leave the
+word written, or undefined where the enable falls inside the macro's hold
+window. The response carries the error flag in each of these cases.
 
 6. Timing Budgets
 -----------------
