@@ -26,13 +26,20 @@ pins, pin order, outline and supply taps, and lower power. It signs off as
 ``csd_decoder_lp`` in run power-3. Section 15 gives its power, clocks and
 models; the chip changes nothing but the views.
 
+Release 1.3 is an all-layer revision of release 1.2 that fixes the window
+write erratum of section 12 on an outline sized again for 52% utilization.
+Its ports and pin order are release 1.2's, but its outline, pin positions
+and supply taps are its own. It signs off as ``csd_decoder_ack`` in run
+full-10, and section 16 gives what differs from sections 3 to 6 and 15.
+
 2. Hand-off Views
 -----------------
 
 ``make views`` writes the views below to ``build/views`` from release 1.0's
-repaired database, to ``build/eco1/views`` from release 1.1's and to
-``build/lp/views`` from release 1.2's, which it builds first when they are
-out of date. Release 1.2's views hold the same files as release 1.1's. Release 1.1's views need its sign-off
+repaired database, to ``build/eco1/views`` from release 1.1's, to
+``build/lp/views`` from release 1.2's and to ``build/ack/views`` from release
+1.3's, which it builds first when they are out of date. The views of releases
+1.2 and 1.3 hold the same files as release 1.1's. Release 1.1's views need its sign-off
 run first (section 2.2), and add an early model per corner and a listing of
 the port margins.
 
@@ -585,7 +592,8 @@ Release 1.2 replaces every layer. Sign-off's frozen check against release
 1.1's final database reads no change in ports, pins, pin order and outline,
 and the ten tap shapes in release 1.2's ``csd_decoder_taps.csv`` equal the
 table of section 5 shape for shape, so sections 3 and 4 and that table hold
-unchanged. The chip takes the new views
+unchanged. With less cell area in that outline, its cells and SRAMs take
+50.8% of the core, below the 52% target. The chip takes the new views
 from ``build/lp/views`` (``make lp_views``), and its timing should be run
 again on them, since the block's clock latency and port timing moved. The
 figures below are from run power-3 (runs/power2.rst); the models were
@@ -632,3 +640,88 @@ slow    ``dec_ready``    0.293             0.338 (``smp_*``)
 typ     ``dec_ready``    1.553             0.173 (``smp_*``)
 fast    ``dec_ready``    2.268             0.071 (``smp_*``)
 ======  ===============  ================  ===============
+
+16. Release 1.3
+---------------
+
+Release 1.3 replaces every layer of release 1.2 on a smaller outline and
+fixes the window write erratum of section 12. Its ports and the order of the
+pins along each edge are release 1.2's, as sign-off's frozen check against
+release 1.2's final database reads, but the outline, the east edge's pins
+and the south taps move, so the chip must place the block again from its
+new views in ``build/ack/views`` (``make ack_views``). It signs off as ``csd_decoder_ack`` in run full-10
+(runs/ack1.rst).
+
+Outline. The outline is a 2,432 x 1,824 um rectangle in R0 orientation, with
+its origin at the southwest corner. The core runs from (20.16, 22.68) to
+(2,411.52, 1,803.06), and utilization with the SRAMs is 52.16%. The
+specification derives the outline in section 14.2.
+
+Signal pins. The table gives the pins that moved against section 4. The west
+pins keep their coordinates, and the ring and scan pins keep their x
+positions on the north edge, which lies 24 um lower. The pitches are
+unchanged. The decoded
+stream stays centred on the southern channel, which now runs from y = 159.65
+to 782.46, and the ring and scan pins end 73.76 um from the northeast corner.
+
+======  ============================  ======  ====  ==========================  =====
+Edge    Ports                         Layer   Pins  Span                        Pitch
+======  ============================  ======  ====  ==========================  =====
+East    ``dec_*``                     Metal3  36    y 395.64 to 542.64          4.20
+======  ============================  ======  ====  ==========================  =====
+
+Supply taps. The west taps keep their places, beside the northern channel
+(C_N, y = 1,244.15 to 1,580.04), and the south taps move with W/6, W/2 and
+5W/6 of the narrower die. The table gives the shapes in the order of
+``build/ack/views/csd_decoder_taps.csv``.
+
+====  =====  ==========  ==========  ==========  ==========  ========================
+Net   Edge   x min       y min       x max       y max       Placed near
+====  =====  ==========  ==========  ==========  ==========  ========================
+VSS   west   0.00        1,380.18    20.16       1,385.18    C_N
+VDD   west   0.00        1,405.18    20.16       1,410.18    C_N
+VSS   west   0.00        1,430.18    20.16       1,435.18    C_N
+VDD   west   0.00        1,455.18    20.16       1,460.18    C_N
+VSS   south  2,025.16    0.00        2,035.16    10.00       5W/6 (2,026.67)
+VDD   south  2,000.16    0.00        2,010.16    10.00       5W/6
+VSS   south  1,225.16    0.00        1,235.16    10.00       W/2 (1,216.00)
+VDD   south  1,200.16    0.00        1,210.16    10.00       W/2
+VSS   south  425.16      0.00        435.16      10.00       W/6 (405.33)
+VDD   south  400.16      0.00        410.16      10.00       W/6
+====  =====  ==========  ==========  ==========  ==========  ========================
+
+Power. The block takes 132.5 mW in the workload's overlap window at the
+typical corner, which is about 110 mA per rail at 1.2 V and 138 mA at 1.25
+times. At that margin it drops 1.41% on ``VDD`` and 1.32% on ``VSS``, within
+the 2% budget of section 5, and its worst supply shape (a Metal4 SRAM pin
+beside the 5W/6 south tap) carries 45.2% of the DC current limit.
+
+Clocks. The latencies below replace those of section 15, measured in the
+same way by ``scripts/clock_report.tcl``. The port budgets still count from
+the mean arrival at the block's registers (section 6).
+
+==========  ======  ========  ========  ========  ========
+Clock       Corner  Min ns    Mean ns   Max ns    Skew ns
+==========  ======  ========  ========  ========  ========
+clk         slow    2.302     2.517     2.810     0.508
+clk         fast    0.988     1.083     1.213     0.225
+ring_clk    slow    0.673     0.691     0.713     0.041
+ring_clk    fast    0.275     0.282     0.291     0.017
+==========  ======  ========  ========  ========  ========
+
+Models. The timing models, early models and port margins are written and
+read back as release 1.1's (sections 2.1 to 2.3). ``make ack_views_check``
+reads every port of the seven groups no better than flat sign-off timing at
+every corner. The smallest setup and hold slacks that the models give in
+``func`` are below.
+
+======  ===============  ================  ======================
+Corner  Setup group      Model setup ns    Model hold ns
+======  ===============  ================  ======================
+slow    ``dec_ready``    0.370             0.357 (``dec_*`` out)
+typ     ``dec_ready``    1.592             0.206 (``dec_*`` out)
+fast    ``dec_ready``    2.282             0.101 (``smp_*``)
+======  ===============  ================  ======================
+
+The figures in this section are from run full-10's sign-off, scripts,
+``make ack_views`` and ``make ack_views_check``.

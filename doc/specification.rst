@@ -346,6 +346,16 @@ the decoder's read of the same word, from the timing of section 5.1, and
 checks each against the model. Release 1.0's RTL fails it at 1 cycle
 (runs/eco1.rst).
 
+Release 1.3 is signed off with the bench that ``eco/window_write_bench.patch``
+makes of release 1.2's, in a copy that ``make ack_sources`` writes. Its
+``reset_main`` run also writes window words across a main reset, 48 times
+with the decoder idle and 64 times while the other half decodes, with the
+reset falling 1 to 44 cycles after the main side first sees the write and
+low for 1 to 12 cycles, and reads each word back. A write answered normally
+must be in the memory, and the word must be written exactly when the reset
+falls after the macro's write edge (section 5.1). Release 1.2's RTL fails it
+with 47 writes answered normally and lost (runs/ack1.rst).
+
 The project's own scripts check the netlists and the layout where the
 sign-off command does not. They are listed below, and ``make signoff`` runs
 them after the sign-off run.
@@ -731,6 +741,63 @@ more clock skew (the cause was not isolated). The clock tree has 982 buffers of
 13,831 um2 against 1,528 of 57,174 um2 (``make size_table``). Its insertion
 at the slow corner is 2.740 ns with 0.536 ns of skew (release 1.1: 2.305
 and 0.340 ns), within the limits of 3.0 and 0.6 ns.
+
+14. Release 1.3
+---------------
+
+Release 1.3 is an all-layer revision of release 1.2 with two changes: a
+window write is acknowledged only once the memory holds it, and the outline
+is sized again for 52% utilization. Release 1.2's power measures, clock
+structure and flow settings are kept.
+
+14.1 Window Write Acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter's grant of a window write, and not only of a read, goes down the
+4-stage read return path, and the register file waits for its return before
+it raises ``reg_done``. The word is written at the clock edge that ends the
+cycle after the grant and acknowledged 3 cycles later (section 5.1), so a
+main reset can no longer clear a write that the ring saw acknowledged.
+WIN_ADDR still steps when posterior port A takes the write, since the port
+writes it whatever the ring does. The change is ``eco/window_write.patch`` on
+release 1.2's sources, and it removes 500 um2 of synthesized cells.
+
+14.2 Outline
+~~~~~~~~~~~~
+
+Release 1.2 kept release 1.1's outline with 53,691 um2 less cell area, so its
+cells and SRAMs take 50.8% of the core. Release 1.3 sizes the core from
+release 1.2's routed cell area of 781,847 um2, which stands for its own since
+the netlists differ by a few gates:
+
+    core area = (1,439,617 + 781,847) / 0.52 = 4,272,046 um2
+
+The die is 4k x 3k with the 20.16 um margin, and k = 608.17 is rounded to
+608. The die is then 2,432 x 1,824 um and the core 4,265,992 um2, for a
+planned utilization of 52.07%. The flow snaps the core to the site and row
+grid, 2,391.36 x 1,780.38 um (4,257,530 um2), which the M low row's 2,257 um
+and halos fit. Rows, gaps, pins and taps are placed by the same scripts
+from the smaller outline, so the rows keep their x positions and the two
+channels share 24 um less height.
+
+14.3 Results of Release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of run full-10 (runs/ack1.rst) reads 781,010 um2 of cells, so the
+cells and SRAMs take 52.16% of the core, within the target's 51.5 to 52.5%.
+Power is 132.53 mW against release 1.2's 132.30 mW, and 0.28 mW of the
+difference is in sign-off's clock group. Its cause was not isolated.
+Setup at the slow corner is +0.079 ns and hold at the fast corner +0.075 ns.
+The tree's insertion at the slow corner is 2.810 ns with 0.508 ns of skew.
+
+The tree sizes its subtree buffers by their load at the slow corner, and
+the flow times only the slow and fast corners, while sign-off holds every
+clock pin to 150 ps at the typical corner. After the repair stage, release
+1.3 therefore times the block at the typical corner and gives the driver of
+every clock net whose sinks exceed 145 ps the next buffer size
+(``flow/ack/clock_slew.tcl``). In run full-10 that was one ``sg13g2_buf_2``
+over seven flip-flops at 150.4 ps, and the worst clock pin then read
+143.7 ps.
 
 .. include:: spec/frontend.rst
 

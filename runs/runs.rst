@@ -38,6 +38,10 @@ full-8        ECO, GDS        +0.220    0.0        +0.056     0         0      0
 power-1       repaired, GDS   +0.176    0.0        +0.058     0         0      0.783      power1.rst
 power-2       repaired, GDS   +0.103    0.0        +0.060     0         0      0.782      power2.rst
 power-3       repaired, GDS   +0.103    0.0        +0.060     0         0      0.782      power2.rst
+full-9        repaired, GDS   +0.103    0.0        +0.060     0         0      0.782      ack1.rst
+ack-1         repaired, GDS   +0.079    0.0        +0.075     0         0      0.781      ack1.rst
+ack-1 clock   clock slew      +0.079    0.0        +0.075     0         0      0.781      ack1.rst
+full-10       clock slew      +0.079    0.0        +0.075     0         0      0.781      ack1.rst
 ============  ==============  ========  =========  =========  ========  =====  =========  ===============
 
 Hold before the clock tree is not repaired, so its figures there are for
@@ -71,6 +75,16 @@ took it through the register's scan multiplexer and signed off but for one
 pin over the fanout limit. Run full-8 rebuilt release 1.0 from an empty
 build folder, applied the final change and signed off both levels with
 ``SIGNOFF PASS``. Its slack figures are sign-off's.
+
+Run full-9 rebuilt releases 1.0 to 1.2 from an empty build folder under the
+new utilization goal, with the figures of their earlier runs (release 1.2's
+row is shown). Release 1.3 is an all-layer revision on a smaller outline.
+Run ack-1 laid it out in the working folder and failed sign-off's clock
+slew limit at the typical corner on seven pins, and its clock slew stage
+resized their driver. Run full-10 rebuilt it from an empty build folder
+with the same netlist, DEF and GDS, and signed it off with ``SIGNOFF PASS``.
+The full-10 row gives sign-off's slack and the ack-1 rows the flow's, which
+agree with it to 1 ps (ack1.rst).
 
 2. Cell Count
 -------------

@@ -16,6 +16,23 @@ csd_decoder,setup_slack_ns,0.274783
 csd_decoder,synth_cells,50145
 csd_decoder,timed_endpoints,28093
 csd_decoder,wire_length_um,3.07285e+06
+csd_decoder_ack,bench_decode_cycles,10423
+csd_decoder_ack,bench_overlap_end_ns,560419
+csd_decoder_ack,bench_overlap_start_ns,475597
+csd_decoder_ack,bench_transform_cycles,5735
+csd_decoder_ack,cell_area_um2,781010
+csd_decoder_ack,core_area_um2,4.25753e+06
+csd_decoder_ack,die_area_um2,4.43597e+06
+csd_decoder_ack,excepted_endpoints,3452
+csd_decoder_ack,exceptions,8
+csd_decoder_ack,hold_slack_ns,0.074612
+csd_decoder_ack,max_delays_ns,8
+csd_decoder_ack,period_ns,8.138
+csd_decoder_ack,power_mw,132.527
+csd_decoder_ack,setup_slack_ns,0.078652
+csd_decoder_ack,synth_cells,50045
+csd_decoder_ack,timed_endpoints,28142
+csd_decoder_ack,wire_length_um,3.05511e+06
 csd_decoder_eco1,bench_decode_cycles,10422
 csd_decoder_eco1,bench_overlap_end_ns,540180
 csd_decoder_eco1,bench_overlap_start_ns,455363

@@ -10,13 +10,108 @@ and a byte-wide register ring on its own clock carries configuration and
 status. The block holds eleven two-port kit SRAMs and about 51,000 placed
 logic cells.
 
-![Routed layout of release 1.2, run power-3](runs/power2/layout.png)
+![Routed layout of release 1.3, run full-10](runs/ack1/layout.png)
 
-The picture shows release 1.2's routed layout of run power-3 after the
-repair stage: the eleven SRAMs in four rows on a 2,464 x 1,848 um die, the
+The picture shows release 1.3's routed layout of run full-10 after the
+repair stage: the eleven SRAMs in four rows on a 2,432 x 1,824 um die, the
 decoder in the southern channel and the front end in the northern one, with
-the clock pin at the southwest corner. Outline, SRAM places and pins are
-those of releases 1.0 and 1.1 (release 1.0's picture: runs/layout.png).
+the clock pin at the southwest corner. Releases 1.0 to 1.2 have the same
+rows on a 2,464 x 1,848 um die (release 1.2's picture:
+runs/power2/layout.png).
+
+## Release 1.3
+
+Release 1.3 is an all-layer revision of release 1.2 that fixes a lost window
+write and restores the 52% utilization. Releases 1.0 to 1.2 acknowledge a
+`WIN_DATA` write when posterior port A takes it, before the macro writes it,
+so a main reset in between loses a write that the ring may already have seen
+answered normally (doc/integration.rst, section 12). Release 1.3 returns the
+write's grant along the read return path and acknowledges it only once the
+macro holds the word (`eco/window_write.patch`; specification, section 14.1;
+interface specification, sections 6.3 and 7). Release 1.2 kept release 1.1's
+outline with less cell area, at 50.8%, and release 1.3 sizes a 4:3 outline
+again from release 1.2's routed cell area (`flow/ack/`; specification,
+section 14.2). Ports and pin order are release 1.2's. The outline, pins and
+taps move, so chip integration places the block again from its new views
+(doc/integration.rst, section 16).
+
+Run full-10 cloned commit 85f04c6 into an empty build folder, built
+release 1.3 with `make ack_fill` at 6 threads, signed it off with `--record`
+and ran every project script on it (`make ack_script_checks`), all passing.
+Run full-9 cloned commit d1df509 and ran `make signoff NUM_CORES=8` on
+releases 1.0 to 1.2 with the new utilization goal. Releases 1.0 and 1.1 pass
+it at 52.07%. Release 1.2 reads 50.84% and stands open in `signoff/pending`
+(run full-9 failed it, since the row then named the figure rather than
+sign-off's item `utilisation_pct/min`, which commit 11d2ae9 corrects). The
+release bars and views of release 1.3 ran in run full-10's folder
+(runs/ack1.rst):
+
+    full-10:  SIGNOFF PASS csd_decoder_ack: 31 passed; not applicable: rebuilt, levels, record
+    full-9:   SIGNOFF PASS csd_decoder: 29 passed; SIGNOFF PASS csd_decoder_eco1: 30 passed
+              SIGNOFF FAIL csd_decoder_lp: 29 passed; failed: goals (utilisation_pct/min 50.837, at least 51.5)
+    --release: SIGNOFF PASS csd_decoder_ack: 32 passed; not applicable: rebuilt, levels
+    make ack_views_check: VIEWS PASS at slow, typ and fast; MODEL PASS: every port of 7 groups reads no better than flat
+
+The table gives release 1.3 against release 1.2 (run power-3, whose figures
+run full-9 repeated).
+
+| Figure | Release 1.2 | Release 1.3 | Source |
+|---|---|---|---|
+| Utilization, cells and SRAMs over the core | 50.84% (missed) | 52.16% (51.5 to 52.5) | sign-off |
+| Die | 2,464 x 1,848 um, 4,553,472 um2 | 2,432 x 1,824 um, 4,435,968 um2 | sign-off |
+| Core | 4,369,752 um2 | 4,257,530 um2 | sign-off |
+| Cell area | 781,847 um2 | 781,010 um2 | sign-off |
+| Placed and routed cells | 50,498 | 50,358 | sign-off |
+| Synthesized cells | 50,107 | 50,045 | sign-off |
+| Power in the overlap window, typical corner | 132.30 mW | 132.53 mW (goal 135) | sign-off power |
+| Setup, slow corner | +0.103 ns `func`, +1.617 ns `scan` | +0.079 ns `func`, +2.196 ns `scan` | sign-off |
+| Hold, fast corner | +0.060 ns `func`, +0.077 ns `scan` | +0.075 ns `func`, +0.107 ns `scan` | sign-off |
+| Clock insertion and skew, slow | 2.740 ns, 0.536 ns | 2.810 ns, 0.508 ns (limits 3.0, 0.6) | `scripts/clock_report.tcl` |
+| Clock insertion and skew, fast | 1.175 ns, 0.279 ns | 1.213 ns, 0.225 ns | `scripts/clock_report.tcl` |
+| Clock pin slew, typical corner | 140.1 ps | 143.7 ps (at most 150) | sign-off |
+| Slew and capacitance margin, slow | 11.0% slew, 15.6% capacitance | 11.5% slew, 13.9% capacitance (at least 5%) | `make electrical_margin` |
+| Static IR drop at 1.25 x peak | 1.40% `VDD`, 1.33% `VSS` | 1.41% `VDD`, 1.32% `VSS` (at most 2%) | `scripts/current_density.py` |
+| Current density at 1.25 x peak | 51.4% (TopVia1) | 45.2% (Metal4 at an SRAM pin, beside the 5W/6 tap) | `scripts/current_density.py` |
+| Wire length | 3,054,966 um | 3,055,109 um | sign-off |
+| Window write acknowledged, decoder idle | `c + 1` | `c + 8` | bench `reset_main` |
+| Window writes answered normally and lost in the bench's 112 reset trials | 47 | 0 | bench `reset_main` |
+| Workload decode, 20 iterations | 10,422 cycles | 10,423 cycles | bench `workload` |
+| Coverage, mutants | 99.29% lines, 97.16% branches, 28 of 30 | 99.29%, 97.16%, 28 of 30 | sign-off |
+
+The bench of release 1.3 (`eco/window_write_bench.patch`) adds two cases to
+its `reset_main` run, whose 12-run limit the bench already holds: 48 window
+writes with the decoder idle, `rst_n` falling 1 to 16 cycles after the main
+side first sees the request for 6 to 8 cycles, and 64 while the other half
+decodes at `MAX_ITER` 43, falling 1 to 44 cycles after it for 1 to 12
+cycles, each word read back after the reset. A write answered normally must
+be in the memory, and the word must be written exactly when `rst_n` falls
+from the macro's write edge on. All 112 trials pass on release 1.3. On
+release 1.2's RTL the run fails with 3 idle and 44 decoding writes answered
+normally and lost, which sign-off shows as the configuration's planted fault
+(`release_1_2_window_write`, caught by the bench).
+
+Known weaknesses of release 1.3:
+
+- A main reset reaches the macro's write enable through an asynchronous
+  clear that is bounded by the 8 ns maximum delay of the reset path and not
+  timed against `clk`. A reset asserted late in the cycle after the grant
+  can therefore still leave the word written, or undefined where the enable
+  falls inside the macro's hold window, with an error response in each case
+  (specification, section 5.1). The bench's simulation has no timing and
+  cannot show this.
+- In release 1.2 the lost idle write shows only when the request edge comes
+  less than about 0.78 ns before a `clk` edge, so the bench places the
+  request at three phases. The simulated synchronizers never resolve late,
+  and the bench drops `rst_n` at one phase of the cycle.
+- One clock subtree buffer is resized after the repair stage, because the
+  flow times only the slow and fast corners and sign-off holds the clock
+  pins to 150 ps at the typical corner (runs/ack1.rst).
+- Release 1.2's weaknesses below on the SRAM enables, the power window and
+  the surviving metric writer mutant hold for release 1.3 as well, since
+  those parts are unchanged. Its clock skew is 0.508 ns at the slow corner,
+  with the read registers of posterior 0 as the latest sinks, and the worst
+  setup path is a lane rotation register into lane 14's check update at
+  +0.079 ns.
 
 ## Release 1.2
 
@@ -29,7 +124,9 @@ groups (`eco/low_power.patch`, which `make` applies to a copy of release
 sized to each subtree's load, and buffers long wires only beyond 1,000 um
 (specification, section 13; `flow/lp/`; `signoff/csd_decoder_lp.toml`).
 Release 1.2 is the block of run power-3, built from commit 87df77f
-(runs/power2.rst). The commits after it change no input of the build: one
+(runs/power2.rst). It keeps release 1.1's outline with less cell area, so
+it misses the utilization target at 50.84%, and under the goal locked since
+its sign-off stands open (`signoff/pending`); release 1.3 meets it. The commits after it change no input of the build: one
 mends the views' model check, the others add the run's records.
 
 Run power-3 cloned commit 87df77f into an empty build folder and ran
@@ -174,44 +271,49 @@ figures. The RTL is the one frozen at commit 8b77cf2.
 
 ## Status
 
-The table gives each target against release 1.1's block in run full-8, from
-its sign-off, bench runs and scripts, with release 1.0's figure beside it
-where the change moved it.
+The table gives each target against release 1.3's block in run full-10,
+from its sign-off, bench runs and scripts, with release 1.2's figure of run
+power-3 beside it, which run full-9 repeated. Release 1.2 misses the
+utilization target. Releases 1.0 and 1.1 meet it at 52.07% (run full-9),
+and their other figures are in the sections above.
 
-| Target | Limit | Release 1.1 (run full-8) | Release 1.0 | Source |
+| Target | Limit | Release 1.3 (run full-10) | Release 1.2 | Source |
 |---|---|---|---|---|
-| Main clock at slow corner, setup | 122.88 MHz, slack >= 0 | +0.220 ns in `func`, +1.858 ns in `scan` | +0.275, +1.882 ns | sign-off |
-| Hold at slow and fast corners | slack >= 0 | +0.056 ns (`func`, fast corner) | +0.057 ns | sign-off |
-| Slew, capacitance and fanout limits | none over, 5% margin | none over; worst margin 14.0% on slew (a spare NOR input of the fix) and 16.4% on capacitance, both at the slow corner | 14.5%, 16.4% | sign-off and `make electrical_margin` |
+| Main clock at slow corner, setup | 122.88 MHz, slack >= 0 | +0.079 ns in `func`, +2.196 ns in `scan` | +0.103, +1.617 ns | sign-off |
+| Hold at slow and fast corners | slack >= 0 | +0.075 ns (`func`, fast corner) | +0.060 ns | sign-off |
+| Slew, capacitance and fanout limits | none over, 5% margin | none over; worst margin 11.5% on slew and 13.9% on capacitance, both at the slow corner | 11.0%, 15.6% | sign-off and `make electrical_margin` |
 | Transform and scan of a symbol | <= 7,000 cycles | 5,735 cycles | same | bench `workload` |
-| Decode, last metric to last word, 20 iterations | <= 24,000 cycles | 10,422 cycles | same | bench `workload` |
-| Decode at the 43-iteration clamp | <= 24,000 cycles | 22,189 cycles | same | bench `dec_nonconv` |
-| Clock insertion delay | <= 3.0 ns | 2.305 ns slow, 1.065 ns fast | 2.298, 1.064 ns | `scripts/clock_report.tcl` |
-| Clock skew over every sink, SRAM pins included | <= 0.6 ns | 0.340 ns slow, 0.201 ns fast | 0.332, 0.200 ns | `scripts/clock_report.tcl` |
-| Utilization, 4:3 outline | 52% | 52.1% of the 4.370 mm2 core with the SRAMs | same | sign-off |
-| Die area | <= 4,560,000 um2 | 4,553,472 um2, 2,464 x 1,848 um | same | sign-off |
+| Decode, last metric to last word, 20 iterations | <= 24,000 cycles | 10,423 cycles | 10,422 | bench `workload` |
+| Decode at the 43-iteration clamp | <= 24,000 cycles | 22,189 cycles, with no decode ahead (specification, section 5) | same | bench `dec_nonconv` |
+| Clock insertion delay | <= 3.0 ns | 2.810 ns slow, 1.213 ns fast | 2.740, 1.175 ns | `scripts/clock_report.tcl` |
+| Clock skew over every sink, SRAM pins included | <= 0.6 ns | 0.508 ns slow, 0.225 ns fast | 0.536, 0.279 ns | `scripts/clock_report.tcl` |
+| Utilization, 4:3 outline | 52% (51.5 to 52.5) | 52.16% of the 4.258 mm2 core with the SRAMs | 50.84% of 4.370 mm2, missed | sign-off |
+| Die area | <= 4,560,000 um2 | 4,435,968 um2, 2,432 x 1,824 um | 4,553,472 um2, 2,464 x 1,848 um | sign-off |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 wires, Metal1 at pins | same | sign-off |
 | Supply taps | 5 per rail, 3 south and 2 west | 5 per rail on TopMetal2 | same | `scripts/check_floorplan.tcl` |
 | Router violations | 0 | 0 | 0 | flow report |
-| Fill and density | kit's density rules | pass, Metal2 lowest at 37.46% (minimum 35%), metal fill clear of near-critical and clock nets | 37.51% | sign-off drc |
-| Static IR drop at 1.25 x peak | <= 2% per rail | 1.69% `VDD`, 1.60% `VSS` (sign-off ir passes at the workload's 157.3 mW) | same | sign-off and `scripts/current_density.py` |
-| Supply current density at 1.25 x peak | < 70% of DC limit | 61.3% worst (a TopVia1 array beside a south tap) | same | `scripts/current_density.py` |
-| Placed cells | about 31,000 (ceiling 62,000) | 51,410, from 38,422 synthesized logic cells (specification, section 12) | same | sign-off |
-| Spare cells | about 1% of logic cells | 37 of 387 used, 350 left in 43 groups | 387 | `eco/window_check.tcl` |
+| Fill and density | kit's density rules | pass, metal fill clear of near-critical and clock nets | pass | sign-off drc |
+| Static IR drop at 1.25 x peak | <= 2% per rail | 1.41% `VDD`, 1.32% `VSS` (sign-off ir passes at the workload's 132.5 mW) | 1.40%, 1.33% | sign-off and `scripts/current_density.py` |
+| Supply current density at 1.25 x peak | < 70% of DC limit | 45.2% worst (a Metal4 SRAM pin beside the 5W/6 south tap) | 51.4% | `scripts/current_density.py` |
+| Power in the workload's overlap window | 135 mW (goal of release 1.2) | 132.53 mW | 132.30 mW | sign-off |
+| Placed cells | about 31,000 (ceiling 62,000) | 50,358, from 38,321 synthesized logic cells (specification, section 12) | 50,498 | sign-off |
+| Spare cells | about 1% of logic cells | 602 in 43 groups, as release 1.2 places them | same | `flow/lp/spares.tcl` |
 | Scan chains | 8, shift and capture clean | 8 chains, 6,002 flip-flops, all 352 SRAM read register bits exact after capture | same | `scripts/scan_shift` |
-| Testbench, coverage, mutants | all pass | pass: 12 runs with the directed window probes, 99.3% lines, 98.3% branches, 29 of 30 and 19 of 20 mutants | same | sign-off of the patched copy |
-| Change against release 1.0 | no cell added, moved or removed | none; 74 nets routed again, within the goal of 74 | | sign-off frozen and goals |
+| Testbench, coverage, mutants | all pass | pass: 12 runs with the window write probes, 99.3% lines, 97.2% branches, 28 of 30 and 19 of 20 mutants | same but the probes | sign-off of the patched copy |
+| Release 1.2's RTL as a fault | caught | caught by the bench's `reset_main` run | | sign-off faults |
+| Ports and pin order against release 1.2 | no change | none | | sign-off frozen |
 | LVS, DRC | clean | both pass, density rules included | same | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, release bars included | | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars included | OPEN on utilization | sign-off |
 
-The IR-drop and current-density maps at 1.25 times the peak are in runs/
-(`ir_VDD.png`, `ir_VSS.png`, `density_VDD.png`, `density_VSS.png`), drawn by
-`scripts/current_density.py` from run full-6's sign-off. Release 1.1's figures
-agree with them to 0.01 mV. The placed-cell estimate of 31,000 is exceeded,
-because 16 lanes is the only lane count that the decoder RTL builds
-(specification, section 12).
+The IR-drop and current-density maps of release 1.3 at 1.25 times the peak
+are in runs/ack1/ (`ir_VDD.png`, `ir_VSS.png`, `density_VDD.png`,
+`density_VSS.png`), drawn by `scripts/current_density.py` from run full-10's
+sign-off. Release 1.0's maps are in runs/ and release 1.2's in runs/power2/.
+The placed-cell estimate of 31,000 is exceeded, because 16 lanes is the only
+lane count that the decoder RTL builds (specification, section 12).
 
-Known weaknesses:
+Known weaknesses of releases 1.0 and 1.1, which releases 1.2 and 1.3 keep
+where their parts are unchanged:
 
 - Two mutants survive the sign-off bench, within the sign-off bars. One
   inverts bit 6 of the value that spectrum memory 2 loads in `test_mode`.
@@ -274,13 +376,14 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/csd_decoder.toml --only lock,design,bench,coverage,mutants`,
-the benches of releases 1.1 and 1.2 on their patched copies
-(`--only lock,design,bench` with `signoff/csd_decoder_eco1.toml` and
-`signoff/csd_decoder_lp.toml`), the flows of release 1.0 and the revision
-through global placement side by side, the floorplan and scan target check
-on both, and `signoff run --early` on both placed databases. A clean clone of
-463c43a passed it through `.ci/run` in 625 s at the default 8 threads, with
-an empty HOME.
+the benches of releases 1.1 to 1.3 on their patched copies
+(`--only lock,design,bench` with `signoff/csd_decoder_eco1.toml`,
+`signoff/csd_decoder_lp.toml` and `signoff/csd_decoder_ack.toml`), the flows
+of releases 1.0, 1.2 and 1.3 through global placement side by side, the
+floorplan and scan target check on the three, and `signoff run --early` on
+the three placed databases. A clean clone of 11d2ae9 passed it through
+`.ci/run` in 830 s at the default 8 threads, with an empty HOME, while
+sign-off runs shared the machine.
 
 Other targets, all writing to `build/`:
 
@@ -292,12 +395,14 @@ Other targets, all writing to `build/`:
 | `make eco1_sources`, `eco1_synth` | the patched copy of the RTL and bench in `build/eco1/src`, and its synthesis for sign-off's equivalence |
 | `make eco1` | release 1.1's change on release 1.0's database: the window check from placed spares, routed with every other wire kept, in up to three rounds against the antenna rule |
 | `make eco1_fill` | release 1.0's fill, redone within 8 um of the changed wires and guard shapes |
-| `make signoff` | releases 1.0 and 1.1 built in one chain and the revision 1.2 in another, side by side, then release 1.0 and the revision signed off side by side in both modes with `--record`, then release 1.1 beside the revision's scripts, then the releases' scripts; at most two sign-off runs at once, for memory |
-| `make lp_sources` to `lp_fill` | the revision's patched copy and its flow stages, in `build/flow/*/lp` |
+| `make signoff` | releases 1.0 and 1.1 built in one chain, release 1.2 in a second and release 1.3 in a third, side by side, then releases 1.0 and 1.3 signed off side by side in both modes with `--record`, then releases 1.1 and 1.2, then the scripts of releases 1.2 and 1.3 side by side and those of releases 1.0 and 1.1; at most two sign-off runs at once, for memory |
+| `make lp_sources` to `lp_fill` | release 1.2's patched copy and its flow stages, in `build/flow/*/lp` |
+| `make ack_sources` to `ack_fill` | release 1.3's patched copy in `build/ack/src` and its flow stages, by release 1.2's rules in `build/flow_ack` |
+| `make ack_script_checks` | the project's scripts on release 1.3's block |
 | `make power_estimate` | the workload's enable activity of releases 1.1 and 1.2, and a power estimate on each global route with the gates' measured enables |
 | `make power_breakdown` | sign-off's per-instance power of each level summed by cell group and by unit |
-| `make release` | the release bars of all three levels, after `make signoff`, into `build/signoff/release`, `release_eco1` and `release_lp`, at most two at once |
-| `make views`, `make views_check` | the hand-off views of the three releases (GDS, LEF abstract, netlist, SPEF, SDC, Liberty models per corner, pin order and supply taps as CSV; release 1.1 in `build/eco1/views` and release 1.2 in `build/lp/views`, with early models and port margins) and their read-back at every corner (doc/integration.rst); `make lp_views`, `make lp_views_check` for release 1.2 alone |
+| `make release` | the release bars of releases 1.0, 1.1 and 1.3, after `make signoff`, into `build/signoff/release`, `release_eco1` and `release_ack`, at most two at once; release 1.2 stands open on its utilization |
+| `make views`, `make views_check` | the hand-off views of the four releases (GDS, LEF abstract, netlist, SPEF, SDC, Liberty models per corner, pin order and supply taps as CSV; release 1.1 in `build/eco1/views`, release 1.2 in `build/lp/views` and release 1.3 in `build/ack/views`, with early models and port margins) and their read-back at every corner (doc/integration.rst); `make ack_views`, `make ack_views_check` for release 1.3 alone |
 | `make eco1_port_table` | the integration notes' clock and port group tables of release 1.1 from its read-back |
 | `make electrical_margin` | the slew and capacitance margin of every pin in sign-off's reading, in every mode and corner, failing under 5% |
 | `make fill_coupling` | the worst paths with the GDS's metal fill extracted as grounded tiles, against no fill |
@@ -326,7 +431,7 @@ PDK (`$PDK_ROOT/ihp-sg13g2`).
 | `scripts/` | the project's own netlist and layout checks, and the bridge proof |
 | `tools/` | generators of code tables and test cases |
 | `tests/cases/` | generated test inputs |
-| `flow/` | constraints and the Tcl flow, with the revision's own variant in `flow/lp/` |
-| `eco/` | release 1.1's RTL and bench patch and its change, route, fill and view scripts, and release 1.2's RTL patch |
-| `signoff/` | sign-off configurations of both releases and the locked limits |
+| `flow/` | constraints and the Tcl flow, with release 1.2's variant in `flow/lp/` and release 1.3's in `flow/ack/` |
+| `eco/` | release 1.1's RTL and bench patch and its change, route, fill and view scripts, release 1.2's RTL patch, and release 1.3's RTL and bench patches |
+| `signoff/` | sign-off configurations of the four releases, the locked limits, and the open item of release 1.2 |
 | `runs/` | run table and run records |
