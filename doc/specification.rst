@@ -759,8 +759,12 @@ it raises ``reg_done``. The word is written at the clock edge that ends the
 cycle after the grant and acknowledged 3 cycles later (section 5.1), so a
 main reset can no longer clear a write that the ring saw acknowledged.
 WIN_ADDR still steps when posterior port A takes the write, since the port
-writes it whatever the ring does. The change is ``eco/window_write.patch`` on
-release 1.2's sources, and it removes 500 um2 of synthesized cells.
+writes it whatever the ring does. Every other access (a register write, a W1C clear, a
+half command, a WIN_ADDR step, a window read) takes effect at the clock edge
+that raises its acknowledge or earlier, and only the posterior and spectrum
+memories keep anything through a main reset, so no other acknowledge can
+come before its effect. The change is ``eco/window_write.patch`` on release
+1.2's sources, and it removes 500 um2 of synthesized cells.
 
 14.2 Outline
 ~~~~~~~~~~~~
