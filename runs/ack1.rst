@@ -35,8 +35,14 @@ as open, and the target exited 2 after every project script had passed on
 all three blocks. Commit 11d2ae9 renames the row to
 ``csd_decoder_lp:goals:utilisation_pct/min``. With it, sign-off on run
 full-9's block (``--only size,placement,macros,goals``) reads the item as
-open: ``fail utilisation_pct/min: 50.837 (at least 51.5) [open: ...]``. A
-whole ``make signoff`` with the corrected row was not run.
+open: ``fail utilisation_pct/min: 50.837 (at least 51.5) [open: ...]``. The
+same folder, moved to commit 67de58f, then ran release 1.2's whole sign-off
+again with the corrected row, and the release bars of releases 1.0 and 1.1
+under the new limits:
+
+    SIGNOFF OPEN csd_decoder_lp (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    --release: SIGNOFF PASS csd_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    --release: SIGNOFF PASS csd_decoder_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 2. Outline and Utilization
 --------------------------
@@ -209,8 +215,9 @@ is not simulated (specification, section 5.1).
   Releases 1.0 to 1.2 were signed off in run full-9 and release 1.3 in run
   full-10, whose frozen check read release 1.2's database from run full-9's
   folder.
-- ``make release`` was not run. The release bars ran on release 1.3 alone,
-  and releases 1.0 and 1.1's bars are run full-8's.
+- ``make release`` as one target was not run. The release bars ran on
+  release 1.3 in run full-10 and on releases 1.0 and 1.1 in run full-9's
+  folder, each by its own ``signoff run --release``.
 - The views of releases 1.0 to 1.2 were not written again.
 - The layout picture is the flow's picture after the repair stage, before
   the clock slew stage resized one buffer.
