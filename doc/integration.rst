@@ -39,9 +39,9 @@ full-10, and section 16 gives what differs from sections 3 to 6 and 15.
 repaired database, to ``build/eco1/views`` from release 1.1's, to
 ``build/lp/views`` from release 1.2's and to ``build/ack/views`` from release
 1.3's, which it builds first when they are out of date. The views of releases
-1.2 and 1.3 hold the same files as release 1.1's. Release 1.1's views need its sign-off
-run first (section 2.2), and add an early model per corner and a listing of
-the port margins.
+1.2 and 1.3 hold the same files as release 1.1's. Release 1.1's views need its
+sign-off run first (section 2.2), and add an early model per corner and a
+listing of the port margins.
 
 ==============================  ====================================================
 File                            Content
@@ -644,13 +644,13 @@ fast    ``dec_ready``    2.268             0.071 (``smp_*``)
 16. Release 1.3
 ---------------
 
-Release 1.3 replaces every layer of release 1.2 on a smaller outline and
-fixes the window write erratum of section 12. Its ports and the order of the
-pins along each edge are release 1.2's, as sign-off's frozen check against
-release 1.2's final database reads, but the outline, the east edge's pins
-and the south taps move, so the chip must place the block again from its
-new views in ``build/ack/views`` (``make ack_views``). It signs off as ``csd_decoder_ack`` in run full-10
-(runs/ack1.rst).
+Release 1.3 replaces every layer of release 1.2 on a smaller outline and fixes
+the window write erratum of section 12. Its ports and the order of the pins
+along each edge are release 1.2's, as sign-off's frozen check against release
+1.2's final database reads, but the outline, the east edge's pins and the south
+taps move, so the chip must place the block again from its new views in
+``build/ack/views`` (``make ack_views``). It signs off as ``csd_decoder_ack``
+in run full-10 (runs/ack1.rst).
 
 Outline. The outline is a 2,432 x 1,824 um rectangle in R0 orientation, with
 its origin at the southwest corner. The core runs from (20.16, 22.68) to
@@ -658,11 +658,11 @@ its origin at the southwest corner. The core runs from (20.16, 22.68) to
 specification derives the outline in section 14.2.
 
 Signal pins. The table gives the pins that moved against section 4. The west
-pins keep their coordinates, and the ring and scan pins keep their x
-positions on the north edge, which lies 24 um lower. The pitches are
-unchanged. The decoded
-stream stays centred on the southern channel, which now runs from y = 159.65
-to 782.46, and the ring and scan pins end 73.76 um from the northeast corner.
+pins keep their coordinates, and the ring and scan pins keep their x positions
+on the north edge, which lies 24 um lower. The pitches are unchanged. The
+decoded stream stays centred on the southern channel, which now runs from y =
+159.65 to 782.46, and the ring and scan pins end 73.76 um from the northeast
+corner.
 
 ======  ============================  ======  ====  ==========================  =====
 Edge    Ports                         Layer   Pins  Span                        Pitch

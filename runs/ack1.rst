@@ -167,7 +167,12 @@ update. Release 1.3's drop and current-density maps are in ``runs/ack1/``.
 ------------------------------------
 
 The bench's ``reset_main`` run gained two cases (README, Release 1.3). The
-tables give their outcomes, counted from the cycle ``c`` in which the main
+tables come from two bench runs in the working folder with the bench patch
+of commit 842a817: ``signoff run signoff/csd_decoder_ack.toml --only
+lock,design,bench`` on release 1.3's copy (``PASS bench 16 of 16``) and on
+release 1.2's RTL with the same bench (``FAIL bench 15 of 16``, only
+``reset_main`` failing). Run full-10's bench and faults checks repeat the
+pass and the first of the failures. The tables give their outcomes, counted from the cycle ``c`` in which the main
 side first sees the write's request. N is a normal response, E an error
 response, W a written word and - the old word. With the decoder idle, release
 1.3:

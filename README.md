@@ -75,8 +75,8 @@ run full-9 repeated).
 | Static IR drop at 1.25 x peak | 1.40% `VDD`, 1.33% `VSS` | 1.41% `VDD`, 1.32% `VSS` (at most 2%) | `scripts/current_density.py` |
 | Current density at 1.25 x peak | 51.4% (TopVia1) | 45.2% (Metal4 at an SRAM pin, beside the 5W/6 tap) | `scripts/current_density.py` |
 | Wire length | 3,054,966 um | 3,055,109 um | sign-off |
-| Window write acknowledged, decoder idle | `c + 1` | `c + 8` | bench `reset_main` |
-| Window writes answered normally and lost in the bench's 112 reset trials | 47 | 0 | bench `reset_main` |
+| Window write acknowledged, decoder idle | `c + 1` | `c + 8` | bench `reset_main`, runs/ack1.rst section 5 |
+| Window writes answered normally and lost in the bench's 112 reset trials | 47 | 0 | bench `reset_main`, runs/ack1.rst section 5 |
 | Workload decode, 20 iterations | 10,422 cycles | 10,423 cycles | bench `workload` |
 | Coverage, mutants | 99.29% lines, 97.16% branches, 28 of 30 | 99.29%, 97.16%, 28 of 30 | sign-off |
 
