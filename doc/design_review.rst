@@ -308,8 +308,9 @@ findings, both in the documents.
        the enable falls inside the macro's hold window, and the documents
        said the word was then unchanged.
      - minor
-     - Specification section 5.1 states the uncertainty. The response
-       carries the error flag in each case, so a write with a normal
-       response is still always in the memory.
+     - Specification section 5.1 and the interface specification's reset
+       table (section 7) state the uncertainty. The response carries the
+       error flag in each case, so a write with a normal response is still
+       always in the memory.
      - not covered by simulation, since the kit's SRAM model runs without
        timing checks; shown by tracing the reset path

@@ -279,14 +279,14 @@ port taking a window access, a WIN_ADDR step) happens in such a cycle, the
 commit, and the acknowledge rises in the cycle of the commit or after it. A
 WIN_DATA access that posterior port A takes is acknowledged 5 cycles after its
 grant. A WIN_DATA write that the port has taken is written whatever the ring
-does, 2 cycles after its grant, and a main reset before then clears it. Its
-acknowledge comes only once the macro holds the word, so a write with a normal
-response is always in the memory. A window access that was abandoned still
-waits for its return before the main side takes the next access. The main side
-reports itself alive four ``clk`` cycles after its reset ends, and from then on
-it executes only requests that rose after it had seen the request low. A
-request that is already high at that point was raised before or during the
-reset. It is answered with the error flag and never executed.
+does, 2 cycles after its grant; the table below gives the outcome of a main
+reset before then. Its acknowledge comes only once the macro holds the word, so
+a write with a normal response is always in the memory. A window access that
+was abandoned still waits for its return before the main side takes the next
+access. The main side reports itself alive four ``clk`` cycles after its reset
+ends, and from then on it executes only requests that rose after it had seen
+the request low. A request that is already high at that point was raised before
+or during the reset. It is answered with the error flag and never executed.
 
 The outcome of a reset while the node holds an access is given below for every
 phase of the handshake.
@@ -300,8 +300,12 @@ ring reset after the main side took the request     abandoned, or committed in t
                                                     main side sees the request fall
                                                     (no response either way)
 main reset before the main side took the request    not executed, error response
-main reset after the port took a WIN_DATA write,    not executed, error response
-before it wrote the word
+main reset after the port took a WIN_DATA write,    not executed, error response;
+before it wrote the word                            a reset asserted late in the
+                                                    cycle before the write's
+                                                    clock edge can leave the word
+                                                    written or undefined
+                                                    (specification, section 5.1)
 main reset after the acknowledge was seen           executed, normal response
 main reset between commit and acknowledge seen      executed before the reset, error
 (for a WIN_DATA write, between the word written     response
