@@ -291,28 +291,34 @@ or during the reset. It is answered with the error flag and never executed.
 The outcome of a reset while the node holds an access is given below for every
 phase of the handshake.
 
-==================================================  ================================
-Event                                               Outcome
-==================================================  ================================
-ring reset, request not yet seen by the main side   not executed, no response
-ring reset after the main side took the request     abandoned, or committed in the
-                                                    few ``clk`` cycles before the
-                                                    main side sees the request fall
-                                                    (no response either way)
-main reset before the main side took the request    not executed, error response
-main reset after the port took a WIN_DATA write,    not executed, error response;
-before it wrote the word                            a reset asserted late in the
-                                                    cycle before the write's
-                                                    clock edge can leave the word
-                                                    written or undefined
-                                                    (specification, section 5.1)
-main reset after the acknowledge was seen           executed, normal response
-main reset between commit and acknowledge seen      executed before the reset, error
-(for a WIN_DATA write, between the word written     response
-and the acknowledge seen)
-main reset that ends before the request rises       executed after the reset, normal
-                                                    response
-==================================================  ================================
++---------------------------------------------------+----------------------------------+
+| Event                                             | Outcome                          |
++===================================================+==================================+
+| ring reset, request not yet seen by the main side | not executed, no response        |
++---------------------------------------------------+----------------------------------+
+| ring reset after the main side took the request   | abandoned, or committed in the   |
+|                                                   | few ``clk`` cycles before the    |
+|                                                   | main side sees the request fall  |
+|                                                   | (no response either way)         |
++---------------------------------------------------+----------------------------------+
+| main reset before the main side took the request  | not executed, error response     |
++---------------------------------------------------+----------------------------------+
+| main reset after the port took a WIN_DATA write,  | not executed, error response;    |
+| before it wrote the word                          | a reset asserted late in the     |
+|                                                   | cycle before the write's clock   |
+|                                                   | edge can leave the word written  |
+|                                                   | or undefined (specification,     |
+|                                                   | section 5.1)                     |
++---------------------------------------------------+----------------------------------+
+| main reset after the acknowledge was seen         | executed, normal response        |
++---------------------------------------------------+----------------------------------+
+| main reset between commit and acknowledge seen    | executed before the reset, error |
+| (for a WIN_DATA write, between the word written   | response                         |
+| and the acknowledge seen)                         |                                  |
++---------------------------------------------------+----------------------------------+
+| main reset that ends before the request rises     | executed after the reset, normal |
+|                                                   | response                         |
++---------------------------------------------------+----------------------------------+
 
 The node gives a held access up with the error flag only after the main side
 has read as not alive in four consecutive ``ring_clk`` cycles. A shorter gap may
