@@ -171,11 +171,12 @@ tables come from two bench runs in the working folder with the bench patch
 of commit 842a817: ``signoff run signoff/csd_decoder_ack.toml --only
 lock,design,bench`` on release 1.3's copy (``PASS bench 16 of 16``) and on
 release 1.2's RTL with the same bench (``FAIL bench 15 of 16``, only
-``reset_main`` failing). Run full-10's bench and faults checks repeat the
-pass and the first of the failures. The tables give their outcomes, counted from the cycle ``c`` in which the main
-side first sees the write's request. N is a normal response, E an error
-response, W a written word and - the old word. With the decoder idle, release
-1.3:
+``reset_main`` failing). In run full-10, sign-off's bench check repeats the
+pass and its faults check the failure on release 1.2's RTL. The tables give
+their outcomes, counted from the cycle ``c`` in which the main side first
+sees the write's request.
+N is a normal response, E an error response, W a written word and - the old
+word. With the decoder idle, release 1.3:
 
 ==============  ======  ======  ======
 Fall            Low 6   Low 7   Low 8
@@ -217,9 +218,9 @@ is not simulated (specification, section 5.1).
 ----------
 
 - A whole ``make signoff`` of all four levels from one folder was not run.
-  Releases 1.0 to 1.2 were signed off in run full-9 and release 1.3 in run
-  full-10, whose frozen check read release 1.2's database from run full-9's
-  folder.
+  Sign-off of releases 1.0 to 1.2 ran in run full-9 (release 1.2 open on
+  its utilization) and of release 1.3 in run full-10, whose frozen check
+  read release 1.2's database from run full-9's folder.
 - ``make release`` as one target was not run. The release bars ran on
   release 1.3 in run full-10 and on releases 1.0 and 1.1 in run full-9's
   folder, each by its own ``signoff run --release``.

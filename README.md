@@ -47,12 +47,12 @@ release bars and views of release 1.3 ran in run full-10's folder
 (runs/ack1.rst):
 
     full-10:  SIGNOFF PASS csd_decoder_ack: 31 passed; not applicable: rebuilt, levels, record
+              --release: SIGNOFF PASS csd_decoder_ack: 32 passed; not applicable: rebuilt, levels
+              make ack_views_check: VIEWS PASS at slow, typ and fast; MODEL PASS: every port of 7 groups reads no better than flat
     full-9:   SIGNOFF PASS csd_decoder: 29 passed; SIGNOFF PASS csd_decoder_eco1: 30 passed
               SIGNOFF FAIL csd_decoder_lp: 29 passed; failed: goals (utilisation_pct/min 50.837, at least 51.5)
     full-9 at 67de58f: SIGNOFF OPEN csd_decoder_lp: 30 passed; open: goals
               --release: SIGNOFF PASS csd_decoder: 30 passed; SIGNOFF PASS csd_decoder_eco1: 31 passed
-    --release: SIGNOFF PASS csd_decoder_ack: 32 passed; not applicable: rebuilt, levels
-    make ack_views_check: VIEWS PASS at slow, typ and fast; MODEL PASS: every port of 7 groups reads no better than flat
 
 The table gives release 1.3 against release 1.2 (run power-3, whose figures
 run full-9 repeated).
