@@ -199,7 +199,8 @@ signoff_inputs:
 
 # Release 1.0 and release 1.3 go first, then releases 1.1 and 1.2, then the
 # scripts of releases 1.2 and 1.3 side by side, and those of releases 1.0
-# and 1.1 last.
+# and 1.1. Release 1.4's three levels follow, with the strict antenna check
+# on their GDS and on release 1.3's.
 signoff: signoff_inputs
 	status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --record > build/signoff/csd_decoder.log 2>&1 & base=$$!; \
@@ -218,6 +219,7 @@ signoff: signoff_inputs
 	  build/signoff/csd_decoder_ack.log; \
 	$(MAKE) --no-print-directory release_script_checks > build/signoff/scripts_releases.log 2>&1 || status=1; \
 	cat build/signoff/scripts_releases.log build/signoff/scripts_revision.log build/signoff/scripts_ack.log; \
+	$(MAKE) --no-print-directory antenna_signoff || status=1; \
 	exit $$status
 
 release_script_checks:
@@ -250,7 +252,8 @@ release: signoff_inputs
 # -----------------------------------------------------------------------------
 
 # Release 1.0's bench with coverage and mutants, the benches of releases 1.1
-# to 1.3 on their patched copies, and the three placements side by side.
+# to 1.3 on their patched copies, the three placements side by side, and the
+# strict antenna check on its case.
 ci: $(STAMPS)/eco1_sources.done $(STAMPS)/lp_sources.done ack_sources
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
 	signoff run $(ECO1_SIGNOFF) -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci_eco1
@@ -271,6 +274,7 @@ ci: $(STAMPS)/eco1_sources.done $(STAMPS)/lp_sources.done ack_sources
 	PLACED_ODB=$(PLACED) FLOW_CONFIG="$(FLOORPLAN_CONFIG)" $(OPENROAD) scripts/check_floorplan.tcl
 	PLACED_ODB=$(LP_RESULTS)/3_place.odb FLOW_CONFIG="$(LP_FLOORPLAN_CONFIG)" $(OPENROAD) scripts/check_floorplan.tcl
 	PLACED_ODB=$(ACK_RESULTS)/3_place.odb FLOW_CONFIG="$(ACK_FLOORPLAN_CONFIG)" $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory antenna_case
 
 include flow/views.mk
 include flow/scripts.mk
@@ -279,3 +283,4 @@ include eco/views.mk
 include flow/lp/lp.mk
 include flow/lp/checks.mk
 include flow/ack/ack.mk
+include eco/antenna.mk
