@@ -725,3 +725,35 @@ fast    ``dec_ready``    2.282             0.101 (``smp_*``)
 
 The figures in this section are from run full-10's sign-off, scripts,
 ``make ack_views`` and ``make ack_views_check``.
+
+17. Release 1.4
+---------------
+
+Release 1.4 adds antenna diodes to the layouts of releases 1.0, 1.1 and 1.2
+and changes nothing else the chip sees. Each diode (``sg13g2_antennanp``) sits
+in the first free rows outside an SRAM's 10 um halo, in front of the input it
+protects, and joins that input's net on Metal1. The 850 SRAM inputs that
+logic or the clock tree drives each have one. Ports, pin shapes, pin order,
+outline, supply taps, the supply grid on the top metals, the placement of
+every released cell and the clock tree are those of the release it starts
+from, as sign-off's frozen check reads against that release's final
+database. The chip therefore takes the new GDS and netlist in place of the
+release's, and keeps its floorplan.
+
+The table gives the three layouts and the levels that sign them off.
+
+===========  ========================  ======================================
+Starts from  Level                     Database and GDS
+===========  ========================  ======================================
+1.0          ``csd_decoder_ant``       ``build/flow/results/.../ant``
+1.1          ``csd_decoder_eco1_ant``  ``build/flow/results/.../eco1_ant``
+1.2          ``csd_decoder_lp_ant``    ``build/flow/results/.../lp_ant``
+===========  ========================  ======================================
+
+The protected nets are routed again with the diode's 1.1 fF and their new
+wire. On the repair stage's extraction, setup slack moved from +0.275 to
++0.267 ns on release 1.0's layout, from +0.220 (its sign-off) to +0.227 ns on release 1.1's
+and from +0.103 to +0.068 ns on release 1.2's, and hold by at most 4 ps. The
+timing models of release 1.4 were not written. The released models of
+section 15 and before do not include this change, and each level's sign-off
+slack (runs/ant1.rst) is the reference for it.

@@ -42,6 +42,9 @@ full-9        repaired, GDS   +0.103    0.0        +0.060     0         0      0
 ack-1         repaired, GDS   +0.079    0.0        +0.075     0         0      0.781      ack1.rst
 ack-1 clock   clock slew      +0.079    0.0        +0.075     0         0      0.781      ack1.rst
 full-10       clock slew      +0.079    0.0        +0.075     0         0      0.781      ack1.rst
+ant-1 1.0     ECO, GDS        +0.267    0.0        +0.053     0         0      0.841      ant1.rst
+ant-1 1.1     ECO, GDS        +0.227    0.0        +0.053     0         0      0.841      ant1.rst
+ant-1 1.2     ECO, GDS        +0.068    0.0        +0.059     0         0      0.787      ant1.rst
 ============  ==============  ========  =========  =========  ========  =====  =========  ===============
 
 Hold before the clock tree is not repaired, so its figures there are for
@@ -75,6 +78,10 @@ took it through the register's scan multiplexer and signed off but for one
 pin over the fanout limit. Run full-8 rebuilt release 1.0 from an empty
 build folder, applied the final change and signed off both levels with
 ``SIGNOFF PASS``. Its slack figures are sign-off's.
+
+The ant-1 rows are release 1.4's antenna ECO on releases 1.0, 1.1 and 1.2,
+with the repair stage's slack on the changed blocks. Their area is the
+released cell area with the 850 diodes' 4,627 um2 added, not a reading.
 
 Run full-9 rebuilt releases 1.0 to 1.2 from an empty build folder under the
 new utilization goal, with the figures of their earlier runs (release 1.2's

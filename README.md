@@ -19,6 +19,58 @@ the clock pin at the southwest corner. Releases 1.0 to 1.2 have the same
 rows on a 2,464 x 1,848 um die (release 1.2's picture:
 runs/power2/layout.png).
 
+## Release 1.4
+
+Release 1.4 is an antenna ECO on the signed-off databases of releases 1.0,
+1.1 and 1.2. Their GDS held SRAM address inputs whose cumulative metal ratio
+reached 246 to 266 on Metal3 against the limit of 200, counted with the
+SRAMs' own wires and gates, which the abstracts hide from `check_antennas`
+and so from sign-off's antenna check. The scripted stage `make antenna_eco`
+(`eco/antenna.mk`, `eco/antenna_diodes.tcl`) places an `sg13g2_antennanp`
+diode beside each of the 850 SRAM inputs that logic or the clock tree
+drives, at most 44.3 um from its pin, routes those nets again with every
+other wire kept, repairs antennas and fills the GDS anew. Function, ports,
+pins, outline, supply grid and clock tree are the released ones. The levels
+are `csd_decoder_ant`, `csd_decoder_eco1_ant` and `csd_decoder_lp_ant`
+(`signoff/*_ant.toml`), each held by a `[frozen]` table to its release's
+database and to its release's locked limits. Release 1.3 needs no change,
+since the strict check below passes on its GDS.
+
+Sign-off cannot see these faults, so `make antenna_check_LEVEL` runs the
+kit's antenna deck on the filled GDS in a run-time copy made stricter, in
+which a diode or driver protects only from the layer whose metal joins it,
+and `scripts/antenna_deck.py` reads its report. A gate over a ratio of 220
+fails the check, and a ratio from 200 to 220 may stand. `make antenna_case`
+shows the check failing on its drawn case (`tests/cases/antenna`), and CI
+runs it. Results (runs/ant1.rst):
+
+| Level | Starts from | Strict check before | Strict check after | Flow setup, hold after (ns) |
+|---|---|---|---|---|
+| `csd_decoder_ant` | release 1.0 | 3 inputs over 220 (261, 249, 246 on Metal3) | none over 220, 2 gates from 200 to 220 | +0.267, +0.053 |
+| `csd_decoder_eco1_ant` | release 1.1 | the same 3 inputs | none over 220, 2 gates from 200 to 220 | +0.227, +0.053 |
+| `csd_decoder_lp_ant` | release 1.2 | 2 inputs over 220 (266, 264 on Metal3) | none over 220, none from 200 to 220 | +0.068, +0.059 |
+| `csd_decoder_ack` (release 1.3, unchanged) | | none over 220, 6 gates from 200 to 220 | | |
+
+Run ant-1 rebuilt releases 1.0 to 1.3 in an empty build folder and applied
+the ECO (runs/ant1.rst). Its three sign-off runs had not ended when the
+session closed: of 32 checks, `csd_decoder_ant` had passed 25,
+`csd_decoder_eco1_ant` 26 and `csd_decoder_lp_ant` 17, with none failed.
+Frozen, antenna, routing, placement, equivalence, slack, electrical, bench
+and LVS had passed on all three levels that reached them, and DRC, the
+mutants, gate-level simulation and the goals had not reported. Release 1.4
+is therefore not signed off, and the project's scripts have not run on its
+blocks.
+
+Known weaknesses of release 1.4:
+
+- SRAM inputs held by a tie cell (2,566) get no diode. The tie cell's drain
+  protects them where their wire joins it low, which the strict check reads
+  on each GDS, not a rule of the flow.
+- The strict check is the project's own reading of the kit's deck. Sign-off
+  still passes the released layouts, whose faults stand in
+  `signoff/pending` under the check's key.
+- The views of release 1.4 were not written.
+
 ## Release 1.3
 
 Release 1.3 is an all-layer revision of release 1.2 that fixes a lost window
@@ -305,6 +357,7 @@ and their other figures are in the sections above.
 | Release 1.2's RTL as a fault | caught | caught by the bench's `reset_main` run | | sign-off faults |
 | Ports and pin order against release 1.2 | no change | none | | sign-off frozen |
 | LVS, DRC | clean | both pass, density rules included | same | sign-off |
+| Antenna ratio in the GDS, SRAM wire and gates counted | <= 200, up to 220 may stand | 0 gates over 220, 6 from 200 to 220 | 2 inputs over 220, 266 and 264 on Metal3; release 1.4 adds the diodes | `make antenna_check_ack`, `antenna_check_lp` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars included | OPEN on utilization | sign-off |
 
 The IR-drop and current-density maps of release 1.3 at 1.25 times the peak
@@ -397,7 +450,10 @@ Other targets, all writing to `build/`:
 | `make eco1_sources`, `eco1_synth` | the patched copy of the RTL and bench in `build/eco1/src`, and its synthesis for sign-off's equivalence |
 | `make eco1` | release 1.1's change on release 1.0's database: the window check from placed spares, routed with every other wire kept, in up to three rounds against the antenna rule |
 | `make eco1_fill` | release 1.0's fill, redone within 8 um of the changed wires and guard shapes |
-| `make signoff` | releases 1.0 and 1.1 built in one chain, release 1.2 in a second and release 1.3 in a third, side by side, then releases 1.0 and 1.3 signed off side by side in both modes with `--record`, then releases 1.1 and 1.2, then the scripts of releases 1.2 and 1.3 side by side and those of releases 1.0 and 1.1; at most two sign-off runs at once, for memory |
+| `make signoff` | releases 1.0 and 1.1 built in one chain, release 1.2 in a second and release 1.3 in a third, side by side, then releases 1.0 and 1.3 signed off side by side in both modes with `--record`, then releases 1.1 and 1.2, then the scripts of releases 1.2 and 1.3 side by side and those of releases 1.0 and 1.1, then `make antenna_signoff`; at most two sign-off runs at once, for memory |
+| `make antenna_eco` | release 1.4: the diodes beside the SRAM inputs on the final databases of releases 1.0 to 1.2, their nets routed again and the GDS filled, in `build/flow/*/ant`, `eco1_ant` and `lp_ant` (`make ant`, `eco1_ant`, `lp_ant` and their `_fill` stages alone) |
+| `make antenna_check_LEVEL` | the strict antenna check on a level's filled GDS (`base`, `eco1`, `lp`, `ack`, `ant`, `eco1_ant`, `lp_ant`), into `build/antenna/LEVEL`; `make antenna_case` shows it failing on its case |
+| `make antenna_signoff` | release 1.4's three levels signed off, at most two at once, with their scripts and the strict check on their GDS and release 1.3's |
 | `make lp_sources` to `lp_fill` | release 1.2's patched copy and its flow stages, in `build/flow/*/lp` |
 | `make ack_sources` to `ack_fill` | release 1.3's patched copy in `build/ack/src` and its flow stages, by release 1.2's rules in `build/flow_ack` |
 | `make ack_script_checks` | the project's scripts on release 1.3's block |
