@@ -79,9 +79,10 @@ These misses stand in ``signoff/pending``, since those layouts stay as
 released.
 
 The three sign-off runs with ``--record``, at ``-j 4`` for the first two and
-``-j 2`` for release 1.2's, had not ended when the session closed. None had
-failed a check. ``csd_decoder_ant`` had passed 25 of its 32 checks,
-``csd_decoder_eco1_ant`` 26 and ``csd_decoder_lp_ant`` 17; DRC, the
+``-j 2`` for release 1.2's, did not reach a verdict. None had failed a
+check. ``csd_decoder_ant`` had passed 25 of its 32 checks and
+``csd_decoder_eco1_ant`` 26 when the session closed, and
+``csd_decoder_lp_ant`` was stopped after 17 to make room for CI. DRC, the
 mutants, gate-level simulation, the goals and the record had not reported.
 Sign-off's frozen check passed on all three levels. Run alone with ``--only
 frozen`` on the first ECO run's databases of releases 1.0 and 1.2, it read

@@ -52,9 +52,10 @@ runs it. Results (runs/ant1.rst):
 | `csd_decoder_ack` (release 1.3, unchanged) | | none over 220, 6 gates from 200 to 220 | | |
 
 Run ant-1 rebuilt releases 1.0 to 1.3 in an empty build folder and applied
-the ECO (runs/ant1.rst). Its three sign-off runs had not ended when the
-session closed: of 32 checks, `csd_decoder_ant` had passed 25,
-`csd_decoder_eco1_ant` 26 and `csd_decoder_lp_ant` 17, with none failed.
+the ECO (runs/ant1.rst). Its three sign-off runs reached no verdict: of 32
+checks, `csd_decoder_ant` had passed 25 and `csd_decoder_eco1_ant` 26 when
+the session closed, and `csd_decoder_lp_ant` was stopped after 17 to make
+room for CI, with none failed.
 Frozen, antenna, routing, placement, equivalence, slack, electrical, bench
 and LVS had passed on all three levels that reached them, and DRC, the
 mutants, gate-level simulation and the goals had not reported. Release 1.4
