@@ -233,8 +233,9 @@ release_script_checks:
 # 2% of those that the sign-off run before it recorded in runs/signoff.csv.
 # Its reports go to folders of their own, so that the sign-off runs' stay.
 # Release 1.2's open utilization keeps its bars from passing, so only
-# releases 1.0, 1.1 and 1.3 are put to them.
-release: signoff_inputs
+# releases 1.0, 1.1 and 1.3 and release 1.4's levels on releases 1.0 and 1.1
+# are put to them.
+release: signoff_inputs antenna_eco
 	status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --release --out build/signoff/release \
 	  > build/signoff/release.log 2>&1 & base=$$!; \
@@ -243,8 +244,15 @@ release: signoff_inputs
 	wait $$base || status=1; \
 	wait $$ack || status=1; \
 	signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco1 \
-	  > build/signoff/release_eco1.log 2>&1 || status=1; \
-	cat build/signoff/release.log build/signoff/release_eco1.log build/signoff/release_ack.log; \
+	  > build/signoff/release_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(ant_signoff) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_ant \
+	  > build/signoff/release_ant.log 2>&1 & ant=$$!; \
+	wait $$eco || status=1; \
+	wait $$ant || status=1; \
+	signoff run $(eco1_ant_signoff) -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco1_ant \
+	  > build/signoff/release_eco1_ant.log 2>&1 || status=1; \
+	cat build/signoff/release.log build/signoff/release_eco1.log build/signoff/release_ack.log \
+	  build/signoff/release_ant.log build/signoff/release_eco1_ant.log; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

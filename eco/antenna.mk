@@ -165,6 +165,9 @@ $(addsuffix _script_checks,$(ANT_LEVELS)): %_script_checks:
 ant_views_settings = ECO1_VIEWS_RESULTS=$(ANT_ROOT)/$(1) ECO1_VIEWS_SIGNOFF=build/signoff/$(basename $(notdir $($(1)_signoff))) \
                      ECO1_VIEWS=build/$(1)/views ECO1_VIEWS_WORK=build/$(1)/views_work ECO1_VIEWS_OUT=build/$(1)/views_check
 
+views: $(addsuffix _views,$(ANT_LEVELS))
+views_check: $(addsuffix _views_check,$(ANT_LEVELS))
+
 $(addsuffix _views,$(ANT_LEVELS)): %_views: $(STAMPS)/%_fill.done
 	$(MAKE) --no-print-directory eco1_views $(call ant_views_settings,$*) --assume-old=$(STAMPS)/eco1_fill.done
 

@@ -460,8 +460,8 @@ Other targets, all writing to `build/`:
 | `make ack_script_checks` | the project's scripts on release 1.3's block |
 | `make power_estimate` | the workload's enable activity of releases 1.1 and 1.2, and a power estimate on each global route with the gates' measured enables |
 | `make power_breakdown` | sign-off's per-instance power of each level summed by cell group and by unit |
-| `make release` | the release bars of releases 1.0, 1.1 and 1.3, after `make signoff`, into `build/signoff/release`, `release_eco1` and `release_ack`, at most two at once; release 1.2 stands open on its utilization |
-| `make views`, `make views_check` | the hand-off views of the four releases (GDS, LEF abstract, netlist, SPEF, SDC, Liberty models per corner, pin order and supply taps as CSV; release 1.1 in `build/eco1/views`, release 1.2 in `build/lp/views` and release 1.3 in `build/ack/views`, with early models and port margins) and their read-back at every corner (doc/integration.rst); `make ack_views`, `make ack_views_check` for release 1.3 alone |
+| `make release` | the release bars of releases 1.0, 1.1 and 1.3 and of release 1.4's `csd_decoder_ant` and `csd_decoder_eco1_ant`, after `make signoff`, into `build/signoff/release`, `release_eco1`, `release_ack`, `release_ant` and `release_eco1_ant`, at most two at once; release 1.2 and `csd_decoder_lp_ant` stand open on their utilization |
+| `make views`, `make views_check` | the hand-off views of the five releases (GDS, LEF abstract, netlist, SPEF, SDC, Liberty models per corner, pin order and supply taps as CSV; release 1.1 in `build/eco1/views`, release 1.2 in `build/lp/views`, release 1.3 in `build/ack/views` and release 1.4 in `build/ant/views`, `build/eco1_ant/views` and `build/lp_ant/views`, with early models and port margins) and their read-back at every corner (doc/integration.rst); `make ack_views`, `make ack_views_check` for release 1.3 alone, and `make ant_views`, `ant_views_check` and the like for each level of release 1.4 |
 | `make eco1_port_table` | the integration notes' clock and port group tables of release 1.1 from its read-back |
 | `make electrical_margin` | the slew and capacitance margin of every pin in sign-off's reading, in every mode and corner, failing under 5% |
 | `make fill_coupling` | the worst paths with the GDS's metal fill extracted as grounded tiles, against no fill |
