@@ -751,9 +751,14 @@ Starts from  Level                     Database and GDS
 ===========  ========================  ======================================
 
 The protected nets are routed again with the diode's 1.1 fF and their new
-wire. On the repair stage's extraction, setup slack moved from +0.275 to
-+0.267 ns on release 1.0's layout, from +0.220 (its sign-off) to +0.227 ns on release 1.1's
-and from +0.103 to +0.068 ns on release 1.2's, and hold by at most 4 ps. The
-timing models of release 1.4 were not written. The released models of
-section 15 and before do not include this change, and each level's sign-off
-slack (runs/ant1.rst) is the reference for it.
+wire. Sign-off of run ant-2 reads setup slack at +0.267 ns on release 1.0's
+layout (+0.275 released), +0.227 ns on release 1.1's (+0.220) and +0.068 ns
+on release 1.2's (+0.103), and hold at +0.053, +0.053 and +0.055 ns, within 6 ps of
+the releases' (+0.057, +0.056 and +0.060). Each level's views are written and read back as release
+1.1's are (sections 2 and 15), with early models and port margins against
+the level's own sign-off, by ``make ant_views``, ``make eco1_ant_views`` and
+``make lp_ant_views`` into ``build/ant/views``, ``build/eco1_ant/views`` and
+``build/lp_ant/views``. The chip takes them in place of the release's
+models, since the released models do not include this change. Run ant-2
+read them back at the slow, typical and fast corners with every port of
+the seven groups no better than flat (runs/ant1.rst).

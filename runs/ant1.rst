@@ -6,13 +6,27 @@ csd_decoder Release 1.4 Runs
 -------
 
 Run ant-1 cloned nothing: it ran in the working folder, whose build folder
-was empty at the start of the session. ``make signoff_inputs`` rebuilt
+was empty at the start of its session. ``make signoff_inputs`` rebuilt
 releases 1.0 to 1.3 from commit 6364715's inputs, and ``make antenna_eco``
-then applied the antenna ECO to the final databases of releases 1.0, 1.1 and
-1.2, at 8, 8 and 6 threads. Each level was signed off with ``--record``, and
-the strict antenna check ran on every GDS. The ECO of releases 1.0 and 1.2
-ran twice with the same inputs but for a comment of the diode script, and
-the second run's blocks are the ones signed off.
+then applied the antenna ECO at commit 605c15f's inputs to the final
+databases of releases 1.0, 1.1 and 1.2, at 8, 8 and 6 threads, and the
+strict antenna check ran on every GDS. The ECO of releases 1.0 and 1.2 ran
+twice with the same inputs but for a comment of the diode script, and the
+second run's blocks are the ones checked and signed off. Its sign-off runs
+stopped before a verdict when its session closed.
+
+Run ant-2 ran in the working folder at commit cdb2179 on run ant-1's build
+folder, in which make found every stage's inputs unchanged by content and
+redid none. It signed off the three levels with ``--record`` at ``-j 5``,
+two at a time, put ``csd_decoder_ant`` and ``csd_decoder_eco1_ant`` to the
+release bars (``--release``, the commands that ``make release`` runs from
+commit bdfebf6 on), ran the project's scripts on each block (``make
+ant_script_checks`` and the like) and wrote and read back each level's
+views (``make ant_views``, ``make ant_views_check`` and the like). The
+layout picture is ``csd_decoder_ant``'s final database drawn by
+``flow/route_report.tcl`` in run ant-2.
+
+.. image:: ant1/layout.png
 
 2. Cause
 --------
@@ -67,7 +81,7 @@ sign-off), read on extracted parasitics with sign-off's scaling.
 4. Results
 ----------
 
-The strict check passes on all three changed layouts:
+The strict check of run ant-1 passes on all three changed layouts:
 
     csd_decoder_ant:       ANTENNA PASS: 0 gates over 220, 2 from the limit to 220, 0 other items
     csd_decoder_eco1_ant:  ANTENNA PASS: 0 gates over 220, 2 from the limit to 220, 0 other items
@@ -76,24 +90,73 @@ The strict check passes on all three changed layouts:
 On releases 1.1 and 1.2 it fails as it does on release 1.0, release 1.1 with
 the same three inputs and release 1.2 with two (266 and 264 on Metal3).
 These misses stand in ``signoff/pending``, since those layouts stay as
-released.
+released; release 1.4's levels are their repair.
 
-The three sign-off runs with ``--record``, at ``-j 4`` for the first two and
-``-j 2`` for release 1.2's, did not reach a verdict. None had failed a
-check. ``csd_decoder_ant`` had passed 25 of its 32 checks and
-``csd_decoder_eco1_ant`` 26 when the session closed, and
-``csd_decoder_lp_ant`` was stopped after 17 to make room for CI. DRC, the
-mutants, gate-level simulation, the goals and the record had not reported.
-Sign-off's frozen check passed on all three levels. Run alone with ``--only
-frozen`` on the first ECO run's databases of releases 1.0 and 1.2, it read
-no cell added, removed, moved or resized (it counts neither the diodes nor
-fill cells) and 784 and 785 nets routed again, within the goal of 800.
+Sign-off of run ant-2:
+
+    SIGNOFF PASS csd_decoder_ant: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS csd_decoder_eco1_ant: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN csd_decoder_lp_ant (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    --release: SIGNOFF PASS csd_decoder_ant: 31 passed; not applicable: rebuilt, levels, faults
+    --release: SIGNOFF PASS csd_decoder_eco1_ant: 31 passed; not applicable: rebuilt, levels, faults
+
+=====================================  ==========  ==========  ==========
+Sign-off figure (run ant-2)            ant         eco1_ant    lp_ant
+=====================================  ==========  ==========  ==========
+Setup slack, slow corner (ns)          +0.267      +0.227      +0.068
+Hold slack (ns)                        +0.053      +0.053      +0.055
+DRC deck, density included             0           0           0
+Nets routed again (at most 800)        784         786         785
+Cells added, removed, moved, resized   0           0           0
+Utilization                            52.17%      52.17%      50.94%
+Cell area (um2)                        840,176     840,176     786,479
+Mutants caught, all and control        29 of 30,   29 of 30,   28 of 30,
+                                       19 of 20    19 of 20    19 of 20
+=====================================  ==========  ==========  ==========
+
+The frozen check counts neither the diodes nor fill cells as added cells.
+The surviving mutants are the two that the README lists for releases 1.0
+and 1.1 (spectrum memory 2's test value, bit 6, and the bridge's
+``reg_wdata`` load), and on ``csd_decoder_lp_ant`` also release 1.2's
+metric writer entry without reset, which ``make prove_writer`` covers.
+In release mode sign-off leaves out the kit's extra DRC rules on a block of
+over 10,000 cells, so the deck of the ``--record`` runs above is the full
+one. ``csd_decoder_lp_ant`` keeps release 1.2's
+outline and reads 50.94% against the goal of 51.5 to 52.5%, open in
+``signoff/pending`` as release 1.2's figure is.
+
+Project scripts of run ant-2 (``make ant_script_checks``,
+``eco1_ant_script_checks``, ``lp_ant_script_checks``), all passing:
+
+    csd_decoder_ant:      FOUR-STATE PASS (RTL, synthesized, final); CLOCK PASS slow: clk insertion 2.298 ns, skew 0.323 ns;
+                          CURRENT PASS; SCAN SHIFT PASS: 8 chains, 6002 flip-flops; FLOORPLAN CHECK PASSED
+    csd_decoder_eco1_ant: FOUR-STATE PASS (RTL, synthesized, final); CLOCK PASS slow: clk insertion 2.305 ns, skew 0.328 ns;
+                          CURRENT PASS; SCAN SHIFT PASS: 8 chains, 6002 flip-flops; FLOORPLAN CHECK PASSED
+    csd_decoder_lp_ant:   FOUR-STATE PASS (RTL, synthesized, final); CLOCK PASS slow: clk insertion 2.747 ns, skew 0.542 ns;
+                          CURRENT PASS; SCAN SHIFT PASS: 8 chains, 6002 flip-flops; FLOORPLAN CHECK PASSED
+
+``csd_decoder_lp_ant``'s clock skew at the slow corner, 0.542 ns against
+the limit of 0.6 ns, is 6 ps above release 1.2's 0.536 ns. The stage routes the clock nets
+with a non-default rule again; which of them moved the skew was not traced.
+
+Views of run ant-2, written into ``build/ant/views``,
+``build/eco1_ant/views`` and ``build/lp_ant/views`` and read back against
+each level's own sign-off:
+
+    make ant_views_check:      VIEWS PASS at slow, typ and fast; MODEL PASS: every port of 7 groups reads no better than flat
+    make eco1_ant_views_check: VIEWS PASS at slow, typ and fast; MODEL PASS: every port of 7 groups reads no better than flat
+    make lp_ant_views_check:   VIEWS PASS at slow, typ and fast; MODEL PASS: every port of 7 groups reads no better than flat
 
 5. Not Run
 ----------
 
-- The rest of the three sign-off runs, the project's scripts on the changed
-  blocks, and their views (``make ant_views`` and the like).
-- ``make signoff`` and ``make release`` from a clean clone, and CI's
-  ``.ci/run`` on the final commit; ``make antenna_case`` passed in a clean
-  clone of commit 605c15f with an empty HOME.
+- ``make signoff`` and ``make release`` from a clean clone since release 1.4
+  joined them. The seven levels' sign-off runs take about 75 minutes each,
+  two at a time, which did not fit in run ant-2's session; the three
+  levels were signed off by the same commands in the working folder.
+- The strict check again in run ant-2; run ant-1's results above
+  are those of the same GDS files, which no stage has written since.
+
+CI's ``.ci/run`` passed on a clean clone of commit bdfebf6 in 1,447 s with
+an empty HOME, ``make antenna_case`` included, while sign-off runs shared
+the machine.

@@ -33,6 +33,23 @@ csd_decoder_ack,setup_slack_ns,0.078652
 csd_decoder_ack,synth_cells,50045
 csd_decoder_ack,timed_endpoints,28142
 csd_decoder_ack,wire_length_um,3.05511e+06
+csd_decoder_ant,bench_decode_cycles,10422
+csd_decoder_ant,bench_overlap_end_ns,540180
+csd_decoder_ant,bench_overlap_start_ns,455363
+csd_decoder_ant,bench_transform_cycles,5735
+csd_decoder_ant,cell_area_um2,840176
+csd_decoder_ant,core_area_um2,4.36975e+06
+csd_decoder_ant,die_area_um2,4.55347e+06
+csd_decoder_ant,excepted_endpoints,3450
+csd_decoder_ant,exceptions,8
+csd_decoder_ant,hold_slack_ns,0.052604
+csd_decoder_ant,max_delays_ns,8
+csd_decoder_ant,period_ns,8.138
+csd_decoder_ant,power_mw,157.319
+csd_decoder_ant,setup_slack_ns,0.267211
+csd_decoder_ant,synth_cells,50145
+csd_decoder_ant,timed_endpoints,28093
+csd_decoder_ant,wire_length_um,3.07806e+06
 csd_decoder_eco1,bench_decode_cycles,10422
 csd_decoder_eco1,bench_overlap_end_ns,540180
 csd_decoder_eco1,bench_overlap_start_ns,455363
@@ -50,6 +67,23 @@ csd_decoder_eco1,setup_slack_ns,0.219975
 csd_decoder_eco1,synth_cells,50158
 csd_decoder_eco1,timed_endpoints,28093
 csd_decoder_eco1,wire_length_um,3.08583e+06
+csd_decoder_eco1_ant,bench_decode_cycles,10422
+csd_decoder_eco1_ant,bench_overlap_end_ns,540180
+csd_decoder_eco1_ant,bench_overlap_start_ns,455363
+csd_decoder_eco1_ant,bench_transform_cycles,5735
+csd_decoder_eco1_ant,cell_area_um2,840176
+csd_decoder_eco1_ant,core_area_um2,4.36975e+06
+csd_decoder_eco1_ant,die_area_um2,4.55347e+06
+csd_decoder_eco1_ant,excepted_endpoints,3450
+csd_decoder_eco1_ant,exceptions,8
+csd_decoder_eco1_ant,hold_slack_ns,0.052502
+csd_decoder_eco1_ant,max_delays_ns,8
+csd_decoder_eco1_ant,period_ns,8.138
+csd_decoder_eco1_ant,power_mw,157.388
+csd_decoder_eco1_ant,setup_slack_ns,0.22677
+csd_decoder_eco1_ant,synth_cells,50158
+csd_decoder_eco1_ant,timed_endpoints,28093
+csd_decoder_eco1_ant,wire_length_um,3.09103e+06
 csd_decoder_lp,bench_decode_cycles,10422
 csd_decoder_lp,bench_overlap_end_ns,540180
 csd_decoder_lp,bench_overlap_start_ns,455363
@@ -67,3 +101,20 @@ csd_decoder_lp,setup_slack_ns,0.103248
 csd_decoder_lp,synth_cells,50107
 csd_decoder_lp,timed_endpoints,28130
 csd_decoder_lp,wire_length_um,3.05497e+06
+csd_decoder_lp_ant,bench_decode_cycles,10422
+csd_decoder_lp_ant,bench_overlap_end_ns,540180
+csd_decoder_lp_ant,bench_overlap_start_ns,455363
+csd_decoder_lp_ant,bench_transform_cycles,5735
+csd_decoder_lp_ant,cell_area_um2,786479
+csd_decoder_lp_ant,core_area_um2,4.36975e+06
+csd_decoder_lp_ant,die_area_um2,4.55347e+06
+csd_decoder_lp_ant,excepted_endpoints,3448
+csd_decoder_lp_ant,exceptions,8
+csd_decoder_lp_ant,hold_slack_ns,0.054523
+csd_decoder_lp_ant,max_delays_ns,8
+csd_decoder_lp_ant,period_ns,8.138
+csd_decoder_lp_ant,power_mw,132.339
+csd_decoder_lp_ant,setup_slack_ns,0.067864
+csd_decoder_lp_ant,synth_cells,50107
+csd_decoder_lp_ant,timed_endpoints,28130
+csd_decoder_lp_ant,wire_length_um,3.05944e+06

@@ -42,25 +42,38 @@ which a diode or driver protects only from the layer whose metal joins it,
 and `scripts/antenna_deck.py` reads its report. A gate over a ratio of 220
 fails the check, and a ratio from 200 to 220 may stand. `make antenna_case`
 shows the check failing on its drawn case (`tests/cases/antenna`), and CI
-runs it. Results (runs/ant1.rst):
+runs it.
 
-| Level | Starts from | Strict check before | Strict check after | Flow setup, hold after (ns) |
-|---|---|---|---|---|
-| `csd_decoder_ant` | release 1.0 | 3 inputs over 220 (261, 249, 246 on Metal3) | none over 220, 2 gates from 200 to 220 | +0.267, +0.053 |
-| `csd_decoder_eco1_ant` | release 1.1 | the same 3 inputs | none over 220, 2 gates from 200 to 220 | +0.227, +0.053 |
-| `csd_decoder_lp_ant` | release 1.2 | 2 inputs over 220 (266, 264 on Metal3) | none over 220, none from 200 to 220 | +0.068, +0.059 |
-| `csd_decoder_ack` (release 1.3, unchanged) | | none over 220, 6 gates from 200 to 220 | | |
+Run ant-1 rebuilt releases 1.0 to 1.3 in an empty build folder at commit
+6364715's inputs, applied the ECO at commit 605c15f's, unchanged since, and
+ran the strict check on every GDS. Run ant-2 signed off the three levels
+with `--record` on run ant-1's build folder at commit cdb2179, put the
+first two to the release bars, and ran the project's scripts and views on
+all three (runs/ant1.rst):
 
-Run ant-1 rebuilt releases 1.0 to 1.3 in an empty build folder and applied
-the ECO (runs/ant1.rst). Its three sign-off runs reached no verdict: of 32
-checks, `csd_decoder_ant` had passed 25 and `csd_decoder_eco1_ant` 26 when
-the session closed, and `csd_decoder_lp_ant` was stopped after 17 to make
-room for CI, with none failed.
-Frozen, antenna, routing, placement, equivalence, slack, electrical, bench
-and LVS had passed on all three levels that reached them, and DRC, the
-mutants, gate-level simulation and the goals had not reported. Release 1.4
-is therefore not signed off, and the project's scripts have not run on its
-blocks.
+| Level | Starts from | Strict check before (ant-1) | Strict check after (ant-1) | Sign-off setup, hold (ant-2, ns) | Sign-off (ant-2) |
+|---|---|---|---|---|---|
+| `csd_decoder_ant` | release 1.0 | 3 inputs over 220 (261, 249, 246 on Metal3) | none over 220, 2 gates from 200 to 220 | +0.267, +0.053 | PASS, release bars PASS |
+| `csd_decoder_eco1_ant` | release 1.1 | the same 3 inputs | none over 220, 2 gates from 200 to 220 | +0.227, +0.053 | PASS, release bars PASS |
+| `csd_decoder_lp_ant` | release 1.2 | 2 inputs over 220 (266, 264 on Metal3) | none over 220, none from 200 to 220 | +0.068, +0.055 | OPEN on its listed utilization only |
+| `csd_decoder_ack` (release 1.3, unchanged) | | none over 220, 6 gates from 200 to 220 | | | |
+
+    ant-2:  SIGNOFF PASS csd_decoder_ant: 30 passed; not applicable: rebuilt, levels, faults, record
+            SIGNOFF PASS csd_decoder_eco1_ant: 30 passed; not applicable: rebuilt, levels, faults, record
+            SIGNOFF OPEN csd_decoder_lp_ant (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+            --release: SIGNOFF PASS csd_decoder_ant: 31 passed; not applicable: rebuilt, levels, faults
+            --release: SIGNOFF PASS csd_decoder_eco1_ant: 31 passed; not applicable: rebuilt, levels, faults
+            make ant_views_check, eco1_ant_views_check, lp_ant_views_check: VIEWS PASS at slow, typ and fast;
+              MODEL PASS: every port of 7 groups reads no better than flat
+
+Sign-off's DRC deck, density included, passes on each GDS with the diodes,
+the rerouted nets and the new fill. Its frozen check reads no released cell
+added, removed, moved or resized (the diodes and fill cells are not
+counted) and 784, 786 and 785 nets routed again, within the goal of 800.
+Every project script passes on each block (`make ant_script_checks` and the
+like, the floorplan check on the final database included). Utilization is
+52.17% on the first two levels and 50.94% on `csd_decoder_lp_ant`, which
+keeps release 1.2's outline and stands open on it in `signoff/pending`.
 
 Known weaknesses of release 1.4:
 
@@ -70,7 +83,11 @@ Known weaknesses of release 1.4:
 - The strict check is the project's own reading of the kit's deck. Sign-off
   still passes the released layouts, whose faults stand in
   `signoff/pending` under the check's key.
-- The views of release 1.4 were not written.
+- `csd_decoder_lp_ant` keeps release 1.2's clock skew margin: 0.542 ns at
+  the slow corner against the limit of 0.6 ns (release 1.2: 0.536 ns).
+- `make signoff` and `make release` have not run from a clean clone since
+  release 1.4 joined them; the sign-off runs above ran in the working
+  folder.
 
 ## Release 1.3
 
@@ -437,9 +454,9 @@ the benches of releases 1.1 to 1.3 on their patched copies
 `signoff/csd_decoder_lp.toml` and `signoff/csd_decoder_ack.toml`), the flows
 of releases 1.0, 1.2 and 1.3 through global placement side by side, the
 floorplan and scan target check on the three, and `signoff run --early` on
-the three placed databases. A clean clone of 11d2ae9 passed it through
-`.ci/run` in 830 s at the default 8 threads, with an empty HOME, while
-sign-off runs shared the machine.
+the three placed databases, and `make antenna_case`. A clean clone of
+bdfebf6 passed it through `.ci/run` in 1,447 s at the default 8 threads,
+with an empty HOME, while sign-off runs shared the machine.
 
 Other targets, all writing to `build/`:
 
@@ -491,6 +508,6 @@ PDK (`$PDK_ROOT/ihp-sg13g2`).
 | `tools/` | generators of code tables and test cases |
 | `tests/cases/` | generated test inputs |
 | `flow/` | constraints and the Tcl flow, with release 1.2's variant in `flow/lp/` and release 1.3's in `flow/ack/` |
-| `eco/` | release 1.1's RTL and bench patch and its change, route, fill and view scripts, release 1.2's RTL patch, and release 1.3's RTL and bench patches |
-| `signoff/` | sign-off configurations of the four releases, the locked limits, and the open item of release 1.2 |
+| `eco/` | release 1.1's RTL and bench patch and its change, route, fill and view scripts, release 1.2's RTL patch, release 1.3's RTL and bench patches, and release 1.4's antenna diode stage (`antenna.mk`, `antenna_diodes.tcl`) |
+| `signoff/` | sign-off configurations of the five releases' seven levels, the locked limits, and the open items: release 1.2's utilization, which release 1.4's level on it keeps, and the strict antenna check's misses on the released GDS of releases 1.0 to 1.2 |
 | `runs/` | run table and run records |
