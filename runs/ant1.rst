@@ -22,7 +22,9 @@ two at a time, put ``csd_decoder_ant`` and ``csd_decoder_eco1_ant`` to the
 release bars (``--release``, the commands that ``make release`` runs from
 commit bdfebf6 on), ran the project's scripts on each block (``make
 ant_script_checks`` and the like) and wrote and read back each level's
-views (``make ant_views``, ``make ant_views_check`` and the like). The
+views (``make ant_views``, ``make ant_views_check`` and the like), and
+ran the strict check again on the GDS of releases 1.0 to 1.3 and of the
+three levels (``make antenna_check`` with each GDS). The
 layout picture is ``csd_decoder_ant``'s final database drawn by
 ``flow/route_report.tcl`` in run ant-2.
 
@@ -81,14 +83,17 @@ sign-off), read on extracted parasitics with sign-off's scaling.
 4. Results
 ----------
 
-The strict check of run ant-1 passes on all three changed layouts:
+The strict check passes on all three changed layouts, with the same
+results in runs ant-1 and ant-2 on the same GDS files:
 
     csd_decoder_ant:       ANTENNA PASS: 0 gates over 220, 2 from the limit to 220, 0 other items
     csd_decoder_eco1_ant:  ANTENNA PASS: 0 gates over 220, 2 from the limit to 220, 0 other items
     csd_decoder_lp_ant:    ANTENNA PASS: 0 gates over 220, 0 from the limit to 220, 0 other items
 
 On releases 1.1 and 1.2 it fails as it does on release 1.0, release 1.1 with
-the same three inputs and release 1.2 with two (266 and 264 on Metal3).
+the same three inputs and release 1.2 with two (266 and 264 on Metal3), in
+both runs, and release 1.3's GDS passes with 6 gates from the limit to 220
+and none over.
 These misses stand in ``signoff/pending``, since those layouts stay as
 released; release 1.4's levels are their repair.
 
@@ -154,8 +159,6 @@ each level's own sign-off:
   joined them. The seven levels' sign-off runs take about 75 minutes each,
   two at a time, which did not fit in run ant-2's session; the three
   levels were signed off by the same commands in the working folder.
-- The strict check again in run ant-2; run ant-1's results above
-  are those of the same GDS files, which no stage has written since.
 
 CI's ``.ci/run`` passed on a clean clone of commit bdfebf6 in 1,447 s with
 an empty HOME, ``make antenna_case`` included, while sign-off runs shared

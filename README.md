@@ -48,10 +48,11 @@ Run ant-1 rebuilt releases 1.0 to 1.3 in an empty build folder at commit
 6364715's inputs, applied the ECO at commit 605c15f's, unchanged since, and
 ran the strict check on every GDS. Run ant-2 signed off the three levels
 with `--record` on run ant-1's build folder at commit cdb2179, put the
-first two to the release bars, and ran the project's scripts and views on
-all three (runs/ant1.rst):
+first two to the release bars, ran the project's scripts and views on all
+three, and ran the strict check again on all seven GDS with the same
+results (runs/ant1.rst):
 
-| Level | Starts from | Strict check before (ant-1) | Strict check after (ant-1) | Sign-off setup, hold (ant-2, ns) | Sign-off (ant-2) |
+| Level | Starts from | Strict check before (ant-1, ant-2) | Strict check after (ant-1, ant-2) | Sign-off setup, hold (ant-2, ns) | Sign-off (ant-2) |
 |---|---|---|---|---|---|
 | `csd_decoder_ant` | release 1.0 | 3 inputs over 220 (261, 249, 246 on Metal3) | none over 220, 2 gates from 200 to 220 | +0.267, +0.053 | PASS, release bars PASS |
 | `csd_decoder_eco1_ant` | release 1.1 | the same 3 inputs | none over 220, 2 gates from 200 to 220 | +0.227, +0.053 | PASS, release bars PASS |
