@@ -753,9 +753,10 @@ Starts from  Level                     Database and GDS
 The protected nets are routed again with the diode's 1.1 fF and their new
 wire. Sign-off of run ant-2 reads setup slack at +0.267 ns on release 1.0's
 layout (+0.275 released), +0.227 ns on release 1.1's (+0.220) and +0.068 ns
-on release 1.2's (+0.103), and hold at +0.053, +0.053 and +0.055 ns, within 6 ps of
-the releases' (+0.057, +0.056 and +0.060). Each level's views are written and read back as release
-1.1's are (sections 2 and 15), with early models and port margins against
+on release 1.2's (+0.103), and hold at +0.053, +0.053 and +0.055 ns, within
+6 ps of the releases' (+0.057, +0.056 and +0.060). Each level's views are
+written and read back as release 1.1's are (sections 2 and 15), with early
+models and port margins against
 the level's own sign-off, by ``make ant_views``, ``make eco1_ant_views`` and
 ``make lp_ant_views`` into ``build/ant/views``, ``build/eco1_ant/views`` and
 ``build/lp_ant/views``. The chip takes them in place of the release's

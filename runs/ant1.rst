@@ -24,9 +24,9 @@ commit bdfebf6 on), ran the project's scripts on each block (``make
 ant_script_checks`` and the like) and wrote and read back each level's
 views (``make ant_views``, ``make ant_views_check`` and the like), and
 ran the strict check again on the GDS of releases 1.0 to 1.3 and of the
-three levels (``make antenna_check`` with each GDS). The
-layout picture is ``csd_decoder_ant``'s final database drawn by
-``flow/route_report.tcl`` in run ant-2.
+three levels (``make antenna_check`` with each GDS). The layout picture
+is ``csd_decoder_ant``'s final database drawn by ``flow/route_report.tcl``
+in run ant-2.
 
 .. image:: ant1/layout.png
 
